@@ -1,5 +1,6 @@
 SHELL := /bin/bash
-THREADS ?= 4
+# Placement and routing repeat exactly only at a fixed thread count; runs from route-6 on used 8.
+THREADS ?= 8
 VARIANT ?= base
 SIGNOFF_CONFIG := signoff/trk.toml
 

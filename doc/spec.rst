@@ -683,7 +683,11 @@ Power
 The grid has M1 follow-pin rails, M5 and M6 straps and a mesh on M8 and M9,
 with via stacks down to the rails. Over the macro rows there is no M6 strap,
 and the macros' M4 supply stripes are crossed by M5 straps that stack up to
-M8. The supply pins are the M9 straps. The grid avoids the notch, and signals
+M8. Those stacks are at most four cuts tall: with full arrays under each
+1.6 um M8 strap, their M6 pads, 1.8 um apart across a macro, closed all 24 M6
+tracks under the strap, and over a macro M6 is the only free west-east
+signal layer; six such bands over the metadata macro held nearly all of the
+global-route overflow of route-5. The supply pins are the M9 straps. The grid avoids the notch, and signals
 use M1 to M7 only.
 
 The budget counts 2.0 mW for each 64x64 macro and 3.0 mW for the 128x64,

@@ -96,7 +96,41 @@ standard-cell area                                  11,542.8 um2, 59.13%
 SLVT share                                          6.2% of cells, 8.5% of logic cells
 ================================  ================  ================
 
-Global route of this database has not been run. The nets named most in the
-overflow of route-3 were the response store's gated nets and the link's
-buses, not the RwD gate's tree, so the placement of the response store is the
-next change.
+Global route of route-5
+-----------------------
+
+The whole global-route stage (settings of route-3's row "clock nets M4 to
+M7": pin access, then 30 congestion rounds) ran on the repaired database
+after the record above was first written. It ended with 106 overflow
+(route-3: 662 after 60 rounds), so splitting the one RwD gate helped global
+route far more than splitting every gate did:
+
+=====  ===========  ===========  ========  ========
+layer  resource     demand       use       overflow
+=====  ===========  ===========  ========  ========
+M2     705,006      375,202      53.22%    5
+M3     819,506      505,777      61.72%    1
+M4     693,713      373,246      53.80%    4
+M5     710,846      344,454      48.46%    1
+M6     605,040      245,974      40.65%    92
+M7     663,598      94,537       14.25%    3
+total  4,197,709    1,939,190    46.20%    106
+=====  ===========  ===========  ========  ========
+
+The stage's 92 congestion markers add up to 103 overflow units, 95 of them
+at x < 20 um and y < 40 um, over the metadata macro (x 11.9 to 20.3 um,
+y 10.7 to 44.3 um), and 28 of the markers report a capacity of 0
+(``route-4/groute_route5.txt``). The same run with the router's M6 reserve set to 0
+over x 0 to 20 um, y 0 to 60 um left 105, so the reserve was not the cause.
+The power grid was: over each register file, the macro grid's M5 straps
+(1.8 um apart) stacked to every M8 strap above them with full via arrays,
+and each stack left an M6 pad 1.54 um tall. Under each of the six M8 straps
+that cross the metadata macro the pads stood 1.8 um apart across the whole
+macro, so the 24 M6 tracks under that strap were closed from the macro's
+west edge to its east edge, and over a macro M6 is the only free west-east
+layer. The six bands (y 13.1 to 14.6, 15.5 to 17.0, 23.9 to 25.4, 26.3 to
+27.8, 34.7 to 36.2 and 37.1 to 38.6 um) took 27% of M6 over that macro,
+right where the link's buses and the response store's clock nets cross it
+(the nets named most in the markers: ``meta_read_data``, write-lane data and
+the response store's gated clock nets). The macro grid's M5-to-M8 stacks
+are now at most four cuts tall (run route-6).

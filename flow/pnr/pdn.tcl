@@ -68,12 +68,16 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # macro grid
 # The register files draw 37 mW between them, the densest load of the block. Over
 # each one M5 straps at a third of the core pitch cross its M4 supply stripes and
-# stack up to every M8 pair above it.
+# stack up to every M8 pair above it. Each stack is at most four cuts tall: a full
+# stack under a 1.6 um M8 strap leaves an M6 pad 1.54 um tall on every M5 strap,
+# 1.8 um apart, which closes all 24 M6 tracks under that strap across the macro,
+# and over a macro M6 is the only free west-east layer (route-5 lost 6 such bands
+# over the metadata macro and overflowed there; see the route-4 record).
 define_pdn_grid -name macros -macro -cells {fakeregfile_64x64 fakeregfile_128x64} \
   -orient {R0 MY} -halo {2.0 2.0 2.0 2.0} -voltage_domains CORE
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.6
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 
 pdngen
 

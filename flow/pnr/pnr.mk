@@ -1,7 +1,8 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-THREADS ?= 4
+# Placement and routing repeat exactly only at a fixed thread count; runs from route-6 on used 8.
+THREADS ?= 8
 VARIANT ?= base
 FLOW_HOME ?= /opt/orfs/flow
 
