@@ -1,5 +1,6 @@
 SHELL := /bin/bash
-# Placement and routing repeat exactly only at a fixed thread count; runs from route-6 on used 8.
+# Placement and routing depend on the thread count, which is fixed here; runs from route-6 on
+# used 8. Even at one count a repeat is not exact (runs/noise.rst).
 THREADS ?= 8
 VARIANT ?= base
 SIGNOFF_CONFIG := signoff/trk.toml
@@ -44,9 +45,10 @@ ci: mutants model-test place early check-floorplan
 
 # whole sign-off run of the routed design, then the project's own checks and their bad cases
 # Every step runs even when an earlier one fails, and the target fails if any did.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff: gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks VARIANT=$(VARIANT) THREADS=$(THREADS) BENCH_REPORT=build/signoff/trk-$(VARIANT)/report.json || status=1; \
 	$(MAKE) -k own-checks-cases THREADS=$(THREADS) || status=1; \
 	exit $$status

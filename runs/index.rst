@@ -125,9 +125,27 @@ is an estimate too.
      - +11.9 (estimated wires)
      - 0
      - +10.0 (FF, 6,356 hold buffers)
-     - not run
+     - 106 after 30 rounds (metadata macro)
      - not run
      - 11,543 um2 cells, 59.13%
+   * - noise control, shuffle, shift
+     - synthesized netlist, flow of cc18d19 at 4 threads; netlist order shuffled; metadata macro 1.728 um east
+     - global route at placement
+     - +52.0, +51.3, -7.1 (ideal clocks)
+     - 0, 0, -18.6
+     - -14.8, -14.8, -13.6 (ideal clocks)
+     - 0, 0, 0
+     - not run
+     - 52.82%, 52.82%, 52.75%
+   * - route-6 base
+     - RTL 88f8cf5, flow of cc18d19 (macro grid stacks of four cuts) at 8 threads
+     - detailed route
+     - +6.0 at global route (estimated wires)
+     - 0
+     - -2.4 at global route (FF, 5,443 + 66 hold buffers)
+     - 0 at placement; 0 after 11 rounds after the tree
+     - see route-6.rst
+     - 11,587 um2 cells, 59.35%
 
 Records: ``entries.rst`` (the entry count), ``place-1.rst`` and
 ``place-2.rst`` (first and second placement, both revisions),
@@ -135,5 +153,8 @@ Records: ``entries.rst`` (the entry count), ``place-1.rst`` and
 repair and global route of place-3), ``route-2.rst`` (the same with the
 clock rule on trunks and the tie fan-out split, and where its hold misses
 came from), ``route-3.rst`` (the reworked clock tree, and where global
-route overflows) and ``route-4.rst`` (clock gates split by location, runs
-route-4 and route-5), with excerpts in the folders of the same names.
+route overflows), ``route-4.rst`` (clock gates split by location, runs
+route-4 and route-5, and the cause of route-5's overflow), ``noise.rst``
+(the tool-noise floor at placement) and ``route-6.rst`` (the macro grid's
+short via stacks and the first routed database), with excerpts in the
+folders of the same names.

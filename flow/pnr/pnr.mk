@@ -1,7 +1,8 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-# Placement and routing repeat exactly only at a fixed thread count; runs from route-6 on used 8.
+# Placement and routing depend on the thread count, which is fixed here; runs from route-6 on
+# used 8. Even at one count a repeat is not exact (runs/noise.rst).
 THREADS ?= 8
 VARIANT ?= base
 FLOW_HOME ?= /opt/orfs/flow
