@@ -32,7 +32,7 @@ detailed_placement
 check_placement -verbose
 global_connect
 puts "after repair:"
-report_worst_slack -max -digits 1 >> $report
+report_worst_slack -max -digits 1 > $report
 report_tns -max -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report
 report_worst_slack -max -digits 1
