@@ -182,6 +182,7 @@ module trk_tb;
   int bisnp_latency_max = -1;
   int dir_cmp_latency_max = -1;
   int bisnp_total = 0;
+  int dir_cmp_total = 0;
   int bisnp_blocked_cycles = 0;
   int ndr_total = 0;
   int media_total = 0;
@@ -236,6 +237,7 @@ module trk_tb;
   bit completion_hold = 1'b0;
   int completion_release = 0;
   bit birsp_hold = 1'b0;
+  bit peers_in_reset = 1'b0;
 
   // register driver state
   bit        reg_queue_write[$];
@@ -668,6 +670,7 @@ module trk_tb;
 
   function automatic void check_dir_cmp();
     snoop_record s;
+    dir_cmp_total++;
     if (!snoop_by_id.exists(dir_cmp_id) || !snoop_by_id[dir_cmp_id].answered) begin
       fail($sformatf("dir_cmp for id %h with no answered directory request", dir_cmp_id));
       return;
@@ -1136,16 +1139,18 @@ module trk_tb;
   function automatic void drive_birsp();
     int pick = -1;
     m2s_birsp_valid = 1'b0;
-    if (!rst_n || birsp_hold) return;
+    if (!rst_n && !peers_in_reset) return;
     foreach (birsp_queue[i])
-      if (birsp_queue[i].due <= cycle && (pick < 0 || birsp_queue[i].due < birsp_queue[pick].due)) pick = i;
+      if (birsp_queue[i].due <= cycle && (!birsp_hold || birsp_queue[i].injected)
+          && (pick < 0 || birsp_queue[i].due < birsp_queue[pick].due))
+        pick = i;
     if (pick >= 0) begin
       m2s_birsp_valid = 1'b1;
       m2s_birsp_bitag = birsp_queue[pick].bitag;
       m2s_birsp_opcode = birsp_queue[pick].opcode;
       m2s_birsp_ldid = birsp_queue[pick].ldid;
       birsp_queue.delete(pick);
-    end else begin
+    end else if (rst_n && !birsp_hold) begin
       m2s_birsp_bitag = 12'($urandom);
       m2s_birsp_opcode = 4'($urandom);
     end
@@ -1153,7 +1158,7 @@ module trk_tb;
 
   function automatic bit credit_return(credit_channel ch);
     int pick = -1;
-    if (!rst_n) return 1'b0;
+    if (!rst_n && !peers_in_reset) return 1'b0;
     if (!ch.hold)
       foreach (ch.due[i])
         if (ch.due[i] <= cycle && (pick < 0 || ch.due[i] < ch.due[pick])) pick = i;
@@ -2945,24 +2950,51 @@ module trk_tb;
     snoops_across_reset();
   endtask
 
-  // core reset with every snoop slot busy: sent, waiting for a credit, waiting for a write
+  // STATUS fields, -1 where any value is accepted
+  task automatic expect_status(int free_entries, int free_write, int free_read, int busy_snoop, string where);
+    int entries_now;
+    int write_now;
+    int read_now;
+    int busy_now;
+    wait_cycles(status_bound);
+    read_status(entries_now, write_now, read_now, busy_now);
+    if ((free_entries >= 0 && entries_now != free_entries) || (free_write >= 0 && write_now != free_write)
+        || (free_read >= 0 && read_now != free_read) || (busy_snoop >= 0 && busy_now != busy_snoop))
+      fail($sformatf("%s: STATUS free entries %0d, write slots %0d, read slots %0d, busy snoops %0d, expected %0d/%0d/%0d/%0d",
+                     where, entries_now, write_now, read_now, busy_now, free_entries, free_write, free_read,
+                     busy_snoop));
+  endtask
+
+  function automatic void inject_birsp(bit [3:0] slot, int due);
+    birsp_item b = new();
+    b.due = due;
+    b.bitag = {8'h00, slot};
+    b.opcode = 4'(slot);
+    b.ldid = 4'($urandom_range(15));
+    b.injected = 1'b1;
+    birsp_queue.push_back(b);
+  endfunction
+
+  // Every snoop slot is busy when the core reset falls: five have sent their BISnp, five wait for a BISnp
+  // credit and six wait for a write, three of them for its completion and three for its media request.
+  // The reset falls in the first cycle that has a BISnp at the port once credits come back.
   task automatic snoops_across_reset();
     message m;
-    message blocker[$];
     snoop_record s;
     snoop_record earlier[$];
     snoop_record after[$];
+    snoop_record refused;
     bit [3:0] old_slots[$];
     bit [45:0] old_lines[$];
-    birsp_item b;
+    bit [3:0] idle_slot;
+    bit taken;
     int release_cycle;
-    int free_entries;
-    int free_write;
-    int free_read;
-    int busy_snoop;
+    int bisnp_at_reset;
+    int cmp_at_reset;
     int sent;
     int start;
 
+    // sent, and waiting for a credit
     set_snoop_enable(1'b1);
     set_credit_limits(64, 64, 5);
     wait_cycles(control_bound);
@@ -2981,42 +3013,88 @@ module trk_tb;
       foreach (earlier[i]) sent += earlier[i].sent;
     end while (!traffic_quiet() || cycle - start < 60);
     if (sent != 5) fail($sformatf("%0d BISnp sent before the core reset with a limit of 5 and no credit back", sent));
-    foreach (earlier[i]) begin
-      if (earlier[i].sent) old_slots.push_back(earlier[i].slot);
-      old_lines.push_back(earlier[i].addr);
-    end
-    media_block = 1'b1;
-    for (int i = 0; i < 7; i++) begin
-      push_write(4'd1, wide_line(), m);
+    foreach (earlier[i]) if (earlier[i].sent) old_slots.push_back(earlier[i].slot);
+
+    // waiting for writes, the first three at the DRAM controller with their completions withheld
+    for (int i = 0; i < 6; i++) begin
+      if (i == 3) begin
+        wait_cycles(30);
+        media_block = 1'b1;
+      end
+      push_write(i % 2 == 0 ? 4'd1 : 4'd2, wide_line(), m);
+      m.hold_completion = i < 3;
       push_snoop(m.addr, s);
       s.gate = m;
       s.gate_delay = 1;
-      blocker.push_back(m);
+      earlier.push_back(s);
     end
-    for (int i = 0; i < 8; i++) push_request(4'd2, wide_line(), m);
-    wait_cycles(40);
 
-    $display("core reset with %0d snoop slots busy", earlier.size() + blocker.size());
-    #(clk_period * random_fraction());
+    // reads at the media, then a MemRd held by a sent BISnp with two reads queued behind it
+    for (int i = 0; i < 8; i++) push_request(4'd2, wide_line(), m);
+    foreach (earlier[i])
+      if (earlier[i].sent) begin
+        push_request(4'd1, earlier[i].addr, m);
+        break;
+      end
+    for (int i = 0; i < 2; i++) push_request(4'd2, wide_line(), m);
+    wait_cycles(40);
+    foreach (earlier[i])
+      if (!earlier[i].accepted)
+        fail($sformatf("directory request to line %h not taken with a slot free", earlier[i].addr));
+
+    // a BIRsp for a slot that has not sent its BISnp is unexpected and leaves the slot waiting
+    idle_slot = 4'd0;
+    do begin
+      taken = 1'b0;
+      foreach (old_slots[i]) if (old_slots[i] == idle_slot) taken = 1'b1;
+      if (taken) idle_slot++;
+    end while (taken);
+    inject_birsp(idle_slot, cycle);
+    wait_cycles(10);
+    check_error_register("BIRsp for a slot waiting to send its BISnp");
+    expect_status(-1, -1, -1, 15, "before the core reset");
+
+    // the last slot, then the reset
+    push_snoop(wide_line(), s);
+    earlier.push_back(s);
+    start = cycle;
+    while (!s.accepted && cycle - start < 100) sync();
+    if (!s.accepted) fail("directory request for the last free snoop slot not taken");
+    credit[BISNP].hold = 1'b0;
+    start = cycle;
+    do begin
+      @(posedge clk);
+      #(clk_period * random_fraction());
+    end while (!s2m_bisnp_valid && cycle - start < 60);
+    if (!s2m_bisnp_valid) fail("no BISnp at the port after BISnp credits were returned");
+    $display("core reset with %0d snoop slots busy and a BISnp at the port", earlier.size());
+    bisnp_at_reset = bisnp_total;
+    cmp_at_reset = dir_cmp_total;
     rst_n = 1'b0;
+    if (trace) $display("%0d rst_n asserted", cycle);
     #(0.001);
     check_core_idle("just after rst_n fell with snoops in flight");
     peer_reset();
     note_core_reset();
     media_block = 1'b0;
     birsp_hold = 1'b0;
-    credit[BISNP].hold = 1'b0;
+
+    // BIRsps for every slot and credit returns in reset are ignored without a flag, and the register
+    // port goes on
+    peers_in_reset = 1'b1;
+    for (int i = 0; i < SNOOP_SLOTS; i++) inject_birsp(4'(i), cycle + 1 + i);
+    foreach (credit[i]) credit[i].extra = 2;
+    set_credit_limits(64, 64, 16);
+    while (birsp_queue.size() > 0 || credit[DRS].extra > 0 || credit[NDR].extra > 0 || credit[BISNP].extra > 0)
+      sync();
+    peers_in_reset = 1'b0;
     release_core_reset(random_between(3, 10), random_fraction(), release_cycle);
     wait_core_ready(release_cycle, "core reset with snoops in flight");
-
-    wait_cycles(status_bound);
-    read_status(free_entries, free_write, free_read, busy_snoop);
-    if (free_entries != idle_free_entries || free_write != WRITE_SLOTS || free_read != READ_SLOTS || busy_snoop != 0)
-      fail($sformatf("STATUS after a core reset with snoops in flight: %0d/%0d/%0d/%0d", free_entries, free_write,
-                     free_read, busy_snoop));
+    expect_status(idle_free_entries, WRITE_SLOTS, READ_SLOTS, 0, "after a core reset with snoops in flight");
+    check_error_register("after a core reset with BIRsps and credits returned in reset");
 
     // lines of the cleared slots, then every row taken and retired again
-    foreach (blocker[i]) old_lines.push_back(blocker[i].addr);
+    foreach (earlier[i]) old_lines.push_back(earlier[i].addr);
     foreach (old_lines[i]) begin
       push_request(4'd1, old_lines[i], m);
       m.timed = 1'b1;
@@ -3037,40 +3115,54 @@ module trk_tb;
     media_block = 1'b0;
     drain();
     wait_cycles(40);
-    set_credit_limits(64, 64, 16);
 
-    // BIRsps for slots that were busy before the reset
-    foreach (old_slots[i]) begin
-      b = new();
-      b.due = cycle + 2 * i;
-      b.bitag = {8'h00, old_slots[i]};
-      b.opcode = 4'(i);
-      birsp_queue.push_back(b);
-    end
-    wait_cycles(30);
+    // BIRsps for every slot busy before the reset
+    for (int i = 0; i < SNOOP_SLOTS; i++) inject_birsp(4'(i), cycle + 2 * i);
+    wait_cycles(2 * SNOOP_SLOTS + 10);
+    if (bisnp_total != bisnp_at_reset)
+      fail($sformatf("%0d BISnp sent after the core reset with no directory request since",
+                     bisnp_total - bisnp_at_reset));
+    if (dir_cmp_total != cmp_at_reset)
+      fail($sformatf("%0d dir_cmp after the core reset with no directory request since", dir_cmp_total - cmp_at_reset));
+    check_error_register("BIRsps for slots busy before the core reset");
+    clear_error_register();
 
-    // rows taken again by writes held at the media, then every slot used with nothing to wait for
+    // rows taken again by writes held at the media, then every slot taken with nothing to wait for, each
+    // request to a line of the reset with another opcode and LD-ID
     media_block = 1'b1;
     for (int i = 0; i < 8; i++) push_write(4'd2, wide_line(), m);
     wait_cycles(20);
     birsp_hold = 1'b1;
-    foreach (blocker[i]) begin
-      push_snoop(blocker[i].addr, s);
+    foreach (earlier[i]) begin
+      push_snoop(earlier[i].addr, s);
+      s.opcode = earlier[i].opcode == 4'd2 ? 4'd0 : earlier[i].opcode + 4'd1;
+      s.ldid = ~earlier[i].ldid;
       s.timed = 1'b1;
       after.push_back(s);
       wait_cycles(8);
     end
-    for (int i = 0; i < 8; i++) begin
-      push_snoop(wide_line(), s);
-      s.timed = 1'b1;
-      after.push_back(s);
-      wait_cycles(8);
-    end
+    push_snoop(wide_line(), refused);
     wait_snoops_sent(after, 100, "directory requests after the core reset");
+    expect_status(idle_free_entries - 8, WRITE_SLOTS - 8, READ_SLOTS, SNOOP_SLOTS, "every snoop slot taken after the core reset");
+    if (refused.accepted)
+      fail($sformatf("directory request taken with all %0d snoop slots awaiting BIRsp", SNOOP_SLOTS));
+
+    // slots freed by their BIRsps, and nothing sent for a request from before the reset
     birsp_hold = 1'b0;
     media_block = 1'b0;
     drain();
-    check_error_register("BIRsps for slots busy before the core reset");
+    after.push_back(refused);
+    foreach (after[i])
+      if (!after[i].answered || after[i].accept_cycle <= release_cycle)
+        fail($sformatf("directory request to line %h: accepted in cycle %0d, answered %0b, core reset released in %0d",
+                       after[i].addr, after[i].accept_cycle, after[i].answered, release_cycle));
+    if (bisnp_total - bisnp_at_reset != after.size())
+      fail($sformatf("%0d BISnp after the core reset for %0d directory requests made since", bisnp_total - bisnp_at_reset,
+                     after.size()));
+    if (dir_cmp_total - cmp_at_reset != after.size())
+      fail($sformatf("%0d dir_cmp after the core reset for %0d directory requests made since",
+                     dir_cmp_total - cmp_at_reset, after.size()));
+    check_error_register("directory requests after the core reset");
     clear_error_register();
   endtask
 

@@ -166,6 +166,7 @@ package trk_tb_pkg;
     bit [11:0] bitag;
     bit [3:0]  opcode;
     bit [3:0]  ldid;
+    bit        injected;
   endclass
 
   // one DRAM controller completion, owner is null for a stray one
