@@ -6,7 +6,7 @@
 
 The picture shows the base revision of run place-3: the two staggered rows of data macros above the south strip, the metadata macro at the west end of the band, the CAM fence in the north-west, the notch (hatched red), the supply straps and the pins.
 
-**The design is not signed off.** The base revision has been taken through the clock tree and its repair (run route-5: hold closed with 6,356 buffers, setup +11.9 ps on estimated wires), but global route after the tree still ends with overflow (662 in route-3), concentrated at the west end of the band; detailed routing, GDS and the whole sign-off run have not been done, and the reduced revision has not been placed since place-2. The RTL is frozen at commit 88f8cf5.
+**The design is not signed off.** In run route-6 the base revision was placed, given its clock tree and repair, and globally routed with no overflow (setup +6.0 ps and hold -2.4 ps on global-route parasitics); its detailed routing had not ended when this file was last changed, so the final database, GDS and the whole sign-off run are still to come, and the reduced revision has not been placed since place-2. The RTL is frozen at commit 88f8cf5.
 
 ## Targets and results
 
@@ -14,20 +14,20 @@ Figures are from the commit that last changed this file and the runs named; run 
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 1.25 ns, slack >= 0 | +11.9 ps, TNS 0, after the clock tree (wires estimated from placement); +43.1 ps at placement | route-5, place-3 |
-| hold at FF | slack >= 0 | +10.0 ps (func, 10 ps margin) after 6,356 hold buffers; shift +10.1 ps after 12 more (wires estimated from placement) | route-5 |
+| core clock, setup at SS with OCV | 1.25 ns, slack >= 0 | +6.0 ps, TNS 0, after repair at global route; +12.6 ps after the clock tree (wires estimated from placement); +52.0 ps at placement | route-6 |
+| hold at FF | slack >= 0 | -2.4 ps at global route after 5,443 hold buffers at the tree and 66 more at global route; shift +10.0 ps after 14 buffers at the tree (wires estimated from placement) | route-6 |
 | accepted messages, both channels offered | >= 990 per 1,000 | 1000 (mean media latency 0.75 N), 999 (latency N - 1) | bench, test=workload and test=full_rate |
 | DRS lines, reads only | >= 990 per 1,000 | 997 (0.75 N), 1000 (N - 1) | same |
 | request to `mc_req_valid` | <= 6 cycles | 5 | bench, all runs |
 | completion to `s2m_drs_valid` | <= 5 cycles | 4 | same |
 | entries | 64 to 128 | 64 lines at the media, 72 table rows | entries |
 | cells | about 50,000 | 53,956 logic cells (`signoff run --only size`) | RTL 88f8cf5 |
-| utilization, base | 51% | 50.97% of the frozen netlist; 59.13% of the cells after the clock tree and repair | place-3, route-5 |
+| utilization, base | 51% | 50.97% of the frozen netlist; 59.35% of the cells after repair at global route | place-3, route-6 |
 | utilization, reduced | 55% | 54.87% with a 7.56 um strip (computed, not placed) | floorplan of RTL 88f8cf5 |
-| SLVT share | <= 35% of cells | 6.2% of all cells, 8.5% of logic cells | route-5, after repair |
-| clock insertion and skew at SS | <= 300 ps, <= 40 ps | registers 374.4 to 417.0 ps (mean 397.9), skew 42.6 ps; with the register files, which are clocked 40 ps early on purpose, 65.3 ps (the project's clock check on the repaired database, derates removed, wires estimated from placement) | route-5 |
-| signal layers | M1 to M7, supplies M8 and M9 | signals M2 to M7; global-route overflow 142 at placement; after the clock tree 662 after 60 rounds (clock nets on M4 to M7) | place-3, route-3 |
-| horizontal use at band cuts | < 80% per layer | M2 49.2%, M4 50.1%, M6 42.4% | place-3 |
+| SLVT share | <= 35% of cells | 6.3% of all cells, 8.5% of logic cells | route-6, after repair at global route |
+| clock insertion and skew at SS | <= 300 ps, <= 40 ps | registers 364.5 to 403.3 ps (mean 384.2), skew 38.8 ps (FF 29.0 ps); with the register files, which are clocked about 37 ps early on purpose, 66.4 ps (the project's clock check on the shift-repaired database, derates removed, wires estimated from placement) | route-6 |
+| signal layers | M1 to M7, supplies M8 and M9 | signals M2 to M7; global-route overflow 0 at placement and 0 after the clock tree (clock nets on M4 to M7) | route-6 |
+| horizontal use at band cuts | < 80% per layer | M2 44.0%, M4 58.1%, M6 49.7% | route-6 |
 | static IR drop | <= 2.5% per rail | not measured | |
 | coverage | 90% of lines and branches | 100%, 100% | `make mutants` at 88f8cf5 |
 | mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30), 95% (19 of 20) | `make mutants` at 8b130a9 |
@@ -40,20 +40,21 @@ Figures are from the commit that last changed this file and the runs named; run 
 - Constraints for `func` and `shift`; the early sign-off check passes on the placed database.
 - Floorplan, power grid, pins, scan (15 `clk` chains of 951 or 952 flops, one `reg_clk` chain of 184), placement and the floorplan check of the base revision (place-3, CAM region 54.6%, global-route overflow at placement 142).
 - Clock tree without the tree builder's latency balancing, balanced branch by branch to a fixed target, with the register files on leaf buffers of their own 40 ps ahead of the registers, scan chains reordered leaf by leaf (hops between leaves 11,010 to 3,439), and func and shift repair (route-3; hold buffers 15,134 with -16.6 ps left in route-2, 7,089 with +10.0 ps in route-3), and the RwD input gate, with 651 registers, copied by location into 16 gates (route-5; registers' skew 108.7 to 42.6 ps).
+- Global route after the clock tree, without overflow (route-6). Route-5's 106 overflow sat in six bands over the metadata macro, where the macro grid's full via stacks closed every M6 track under each M8 strap; with stacks of at most four cuts the same flow routed clean at placement and after the tree (`runs/route-4.rst`, `runs/route-6.rst`).
+- A first measure of the tool-noise floor at placement (`runs/noise.rst`, a control and two perturbed runs): a shuffled netlist and a 1.7 um shift of the metadata macro moved wirelength and HPWL by about 1%, band use by 2 points and setup slack at placement by 59 ps.
 - The project's own checks (`make own-checks`, each failing on its bad case in `make own-checks-cases`): scan flush, four-state reset simulation, Vt mix, utilization, clock insertion and skew, and latencies. The design is flat, so no flat-timing script across a hierarchy is needed.
 - Hand-off views (`make views`), tested on a placed database only.
 
 ## Open
 
-- Global route after the clock tree does not converge. In route-3 the clock rule sat on 55 trunks only and the overflow located: with clock nets held to M5 to M7, M6 (the only west-east layer over the macros) carried 1,308 of 2,236 after three rounds; with clock nets on M4 to M7 and less reserve, 803, and after the whole stage's 60 rounds 662, of which 652 lie over and beside the metadata macro at the west end of the band. There each of the response store's 72 entries spreads its 35 registers over about 55 by 50 um, so 72 gated clock trees as wide as the region overlap on top of the link's buses. Copying every clock gate of more than 16 registers did not help there (route-4: 1,864 after three rounds). The placement of each entry's registers together, or a change to that region's floorplan, is the next step.
-- The plan puts clock wires on M5 to M7 with double width and spacing. The flow now keeps the rule on the 55 trunks above the clock gates only and lets clock nets use M4 to M7, for the reasons in the specification (section Clock tree); whether the plan's rule can be met awaits a converged route.
-- Detailed routing, filler, GDS and the whole sign-off run in both modes (`make signoff`): not run yet, so there is no `signoff/pending` list and no `runs/signoff.csv`. The stages and targets exist.
-- Clock insertion is 398 ps on average and up to 417 ps against the plan's 300 ps, and the registers' skew 42.6 ps against 40 (route-5); the project's clock check fails on both. Port-register skew against the 30 ps that the port budgets allow has not been measured since the RwD gate was split.
+- Detailed routing of route-6 had not ended when this file was last changed: 20,613 violations after its third of up to 64 iterations. Filler, GDS, extracted timing and the whole sign-off run in both modes (`make signoff`) follow it, so there is no `signoff/pending` list and no `runs/signoff.csv` yet. Hold read -2.4 ps at FF on global-route parasitics, so a scripted ECO after detailed routing is likely to be needed.
+- The plan puts clock wires on M5 to M7 with double width and spacing. The flow keeps the rule on the 55 trunks above the clock gates only and lets clock nets use M4 to M7, for the reasons in the specification (section Clock tree). Route-6 routed globally with these settings; the plan's rule was not tried again on the new power grid.
+- Clock insertion is 384 ps on average and up to 403 ps against the plan's 300 ps (route-6); the project's clock check fails on insertion, and on skew when the register files, clocked early on purpose, are counted (66.4 ps at SS, 49.1 ps at FF). The registers alone have 38.8 ps of skew at SS. Port-register skew against the 30 ps that the port budgets allow has not been measured since the RwD gate was split.
 - The reduced revision: not placed since place-2, so its placement with the launch fix, its clock tree and routing are open.
-- Mutant survivors: three. Number 8 inverts a clock gate's test enable on one data lane of the DRS port, which changes `s2m_drs_data` only while `s2m_drs_valid` is low; the interface specification gives no rule for the data while valid is low, so the bench cannot fail it. Number 14 inverts a constant bit in the snoop state's memory write, and number 100 (control) holds the snoop unit's reset at 1; no test has yet shown a port difference for either.
+- Mutant survivors: three. Number 8 inverts a clock gate's test enable on one data lane of the DRS port, which changes `s2m_drs_data` only while `s2m_drs_valid` is low; the interface specification gives no rule for the data while valid is low, so the bench cannot fail it. Number 14 inverts a constant bit in the reset write of the snoop slots' state, and number 100 (control) holds that write's reset at 1. The core-reset test now fills all 16 snoop slots in four phases before the reset and checks STATUS, BISnp, `dir_cmp` and stale BIRsps after it; both mutants still survive, and a bench built against the mutated design gave the same port outputs as the design in every trial made (30 seeds, three start states, reset pulses of one to three edges, in `func` and `test_mode`). Whether another path clears the slots in reset has not been shown from the RTL.
 - The interface specification leaves some bounds unstated (priority between NDR sources, how often an entry can be passed by other lines, BISnp delay under load, allocation to `mc_req_valid` for a released Req); the bench applies its own stated assumptions there.
-- A floorplan choice is to be kept only when its gain exceeds the spread of three perturbed runs (*Revisiting Inherent Noise Floors for Interconnect Prediction*, sections 3 and 5, report routed wirelength moving by up to 7% for a reordered netlist and 11.5% for a macro blockage shifted by a few microns); no perturbed runs have been made, so the place-2 to place-3 gain in overflow (16,847 to 142) is far outside that spread but the smaller changes are not judged.
-- Gate-level simulation, equivalence, power and IR drop: not run.
+- A floorplan choice is to be kept only when its gain exceeds the spread of three perturbed runs (*Revisiting Inherent Noise Floors for Interconnect Prediction*, sections 3 and 5). Two perturbed runs and a control finished at placement (`runs/noise.rst`); the netlist shuffle reached the database unchanged, since OpenROAD orders instances by name, and the rename run was stopped unfinished, so the spread rests on fewer perturbations than the rule asks and on placement only. A repeat on identical input moved 78 instances in legalization, so runs are not exactly repeatable even at one thread count.
+- Gate-level simulation, equivalence, power and IR drop of the final netlist: not run. `signoff run --only size,structure,crossings,equiv,gatesim` passed on route-5's shift-repaired database in place of a final one (equivalence compared with `scan_en` at 0; the bench passed on both netlists from every start).
 
 ## Building and testing
 
