@@ -43,8 +43,12 @@ foreach inst [$block getInsts] {
 # stacks must not land on an M6 strap of the other net. The M6 pairs therefore sit
 # in the gaps between M8 pairs, and they start above the macro rows, since over a
 # macro body M6 is the only free west-east layer. The first and last M5 straps stand
-# about 4 um in from the side edges, so that the M6 pads of their via stacks leave
-# the M6 pin tracks free.
+# about 9 um in from the side edges. The link's and the DRAM controller's pins fill
+# those edges at up to 14 a micron, and a strap 4 um in put the M2 to M4 pads of its
+# rail stacks across their escape wires, where detailed routing of route-6 stalled.
+set die_x1 [expr {double([[$block getDieArea] xMax]) / $dbu}]
+set m5_first 9.4
+set m5_count [expr {int(floor(($die_x1 - 9.0 - $m5_first) / 5.4)) + 1}]
 set mesh_pitch 10.8
 set m8_first 3.08
 set m6_phase [expr {$m8_first + 2 * 1.6 + 0.8 + 0.3}]
@@ -52,7 +56,7 @@ set m6_first [expr {$m6_phase + $mesh_pitch * ceil(($band_top + 0.5 - $m6_phase)
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 \
-  -offset [strap_offset 4.0 5.4 $core_x]
+  -offset [format %.3f [expr {$m5_first - $core_x}]] -number_of_straps $m5_count
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 \
   -offset [format %.3f [expr {$m6_first - $core_y}]]
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch $mesh_pitch \
