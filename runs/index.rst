@@ -139,13 +139,22 @@ is an estimate too.
      - 52.82%, 52.82%, 52.75%
    * - route-6 base
      - RTL 88f8cf5, flow of cc18d19 (macro grid stacks of four cuts) at 8 threads
-     - detailed route
+     - detailed route, stopped after 19 iterations
      - +6.0 at global route (estimated wires)
      - 0
      - -2.4 at global route (FF, 5,443 + 66 hold buffers)
      - 0 at placement; 0 after 11 rounds after the tree
-     - see route-6.rst
+     - 209 router violations, most at the west edge's first M5 strap
      - 11,587 um2 cells, 59.35%
+   * - route-6 reduced
+     - the scan netlist of route-6 in the reduced outline
+     - global route at placement
+     - -317.1 (ideal clocks)
+     - -86,478
+     - -14.5 (ideal clocks)
+     - 143
+     - not run
+     - 56.77%
 
 Records: ``entries.rst`` (the entry count), ``place-1.rst`` and
 ``place-2.rst`` (first and second placement, both revisions),
@@ -156,5 +165,5 @@ came from), ``route-3.rst`` (the reworked clock tree, and where global
 route overflows), ``route-4.rst`` (clock gates split by location, runs
 route-4 and route-5, and the cause of route-5's overflow), ``noise.rst``
 (the tool-noise floor at placement) and ``route-6.rst`` (the macro grid's
-short via stacks and the first routed database), with excerpts in the
-folders of the same names.
+short via stacks, detailed routing stalled at the west edge, and the reduced
+revision at placement), with excerpts in the folders of the same names.

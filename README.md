@@ -6,7 +6,7 @@
 
 The picture shows the base revision of run place-3: the two staggered rows of data macros above the south strip, the metadata macro at the west end of the band, the CAM fence in the north-west, the notch (hatched red), the supply straps and the pins.
 
-**The design is not signed off.** In run route-6 the base revision was placed, given its clock tree and repair, and globally routed with no overflow (setup +6.0 ps and hold -2.4 ps on global-route parasitics); its detailed routing had not ended when this file was last changed, so the final database, GDS and the whole sign-off run are still to come, and the reduced revision has not been placed since place-2. The RTL is frozen at commit 88f8cf5.
+**The design is not signed off.** In run route-6 the base revision was placed, given its clock tree and repair, and globally routed with no overflow (setup +6.0 ps and hold -2.4 ps on global-route parasitics), but its detailed routing stalled at about 200 violations, most of them where the core grid's first M5 strap crossed the escape of the west edge's pins. The straps now keep about 9 um from both side edges (8b1e330), and the next run starts from the power grid; the final database, GDS and the whole sign-off run are still to come. The reduced revision was placed with the same flow and misses setup by 317 ps at placement. The RTL is frozen at commit 88f8cf5.
 
 ## Targets and results
 
@@ -26,7 +26,7 @@ Figures are from the commit that last changed this file and the runs named; run 
 | utilization, reduced | 55% | 54.87% with a 7.56 um strip (computed, not placed) | floorplan of RTL 88f8cf5 |
 | SLVT share | <= 35% of cells | 6.3% of all cells, 8.5% of logic cells | route-6, after repair at global route |
 | clock insertion and skew at SS | <= 300 ps, <= 40 ps | registers 364.5 to 403.3 ps (mean 384.2), skew 38.8 ps (FF 29.0 ps); with the register files, which are clocked about 37 ps early on purpose, 66.4 ps (the project's clock check on the shift-repaired database, derates removed, wires estimated from placement) | route-6 |
-| signal layers | M1 to M7, supplies M8 and M9 | signals M2 to M7; global-route overflow 0 at placement and 0 after the clock tree (clock nets on M4 to M7) | route-6 |
+| signal layers | M1 to M7, supplies M8 and M9 | signals M2 to M7; global-route overflow 0 at placement and 0 after the clock tree (clock nets on M4 to M7); detailed routing stopped at 209 violations after 19 iterations | route-6 |
 | horizontal use at band cuts | < 80% per layer | M2 44.0%, M4 58.1%, M6 49.7% | route-6 |
 | static IR drop | <= 2.5% per rail | not measured | |
 | coverage | 90% of lines and branches | 100%, 100% | `make mutants` at 88f8cf5 |
@@ -47,10 +47,10 @@ Figures are from the commit that last changed this file and the runs named; run 
 
 ## Open
 
-- Detailed routing of route-6 had not ended when this file was last changed: 20,613 violations after its third of up to 64 iterations. Filler, GDS, extracted timing and the whole sign-off run in both modes (`make signoff`) follow it, so there is no `signoff/pending` list and no `runs/signoff.csv` yet. Hold read -2.4 ps at FF on global-route parasitics, so a scripted ECO after detailed routing is likely to be needed.
+- Detailed routing: route-6 fell to 209 violations after 19 iterations and was stopped. Of 225 violations in the router's report after the sixteenth iteration, 82 lay at x = 4.0 to 4.5 um, at the core grid's first M5 strap pair, whose rail stacks stood in the escape of the west edge's pins (309 pins between y = 28 and 50 um, 77% of the area beside them filled with cells), and 108 were rectangle-only markers on M5 over the macro band (`runs/route-6.rst`). The straps now start and end about 9 um from the side edges; whether that clears the west edge, and what the M5 markers need, awaits the next run. Filler, GDS, extracted timing and the whole sign-off run in both modes (`make signoff`) follow it, so there is no `signoff/pending` list and no `runs/signoff.csv` yet. Hold read -2.4 ps at FF on global-route parasitics, so a scripted ECO after detailed routing is likely to be needed.
 - The plan puts clock wires on M5 to M7 with double width and spacing. The flow keeps the rule on the 55 trunks above the clock gates only and lets clock nets use M4 to M7, for the reasons in the specification (section Clock tree). Route-6 routed globally with these settings; the plan's rule was not tried again on the new power grid.
 - Clock insertion is 384 ps on average and up to 403 ps against the plan's 300 ps (route-6); the project's clock check fails on insertion, and on skew when the register files, clocked early on purpose, are counted (66.4 ps at SS, 49.1 ps at FF). The registers alone have 38.8 ps of skew at SS. Port-register skew against the 30 ps that the port budgets allow has not been measured since the RwD gate was split.
-- The reduced revision: not placed since place-2, so its placement with the launch fix, its clock tree and routing are open.
+- The reduced revision: placed with the flow of route-6, it misses setup at placement by 317.1 ps (TNS -86.5 ns), on paths from the ingress unit into the table through long buffered wires, with global-route overflow 143, where the base has +52.0 ps and 0 (`runs/route-6.rst`). The cause has not been analysed; its clock tree and routing are open.
 - Mutant survivors: three. Number 8 inverts a clock gate's test enable on one data lane of the DRS port, which changes `s2m_drs_data` only while `s2m_drs_valid` is low; the interface specification gives no rule for the data while valid is low, so the bench cannot fail it. Number 14 inverts a constant bit in the reset write of the snoop slots' state, and number 100 (control) holds that write's reset at 1. The core-reset test now fills all 16 snoop slots in four phases before the reset and checks STATUS, BISnp, `dir_cmp` and stale BIRsps after it; both mutants still survive, and a bench built against the mutated design gave the same port outputs as the design in every trial made (30 seeds, three start states, reset pulses of one to three edges, in `func` and `test_mode`). Whether another path clears the slots in reset has not been shown from the RTL.
 - The interface specification leaves some bounds unstated (priority between NDR sources, how often an entry can be passed by other lines, BISnp delay under load, allocation to `mc_req_valid` for a released Req); the bench applies its own stated assumptions there.
 - A floorplan choice is to be kept only when its gain exceeds the spread of three perturbed runs (*Revisiting Inherent Noise Floors for Interconnect Prediction*, sections 3 and 5). Two perturbed runs and a control finished at placement (`runs/noise.rst`); the netlist shuffle reached the database unchanged, since OpenROAD orders instances by name, and the rename run was stopped unfinished, so the spread rests on fewer perturbations than the rule asks and on placement only. A repeat on identical input moved 78 instances in legalization, so runs are not exactly repeatable even at one thread count.
