@@ -427,7 +427,10 @@ Clock tree
 ``clk`` enters at the middle of the south edge, and ``reg_clk`` beside it at
 the register port. Clock nets route on M4 to M7, and the trunks above the
 clock gates, the nets of 20 um or more that reach no register, have double
-width and double spacing. Held to M5 to M7, the clock nets had M6 as their
+spacing on M5 to M7 and double width on M6 and M7. M5 keeps its own width
+because every layer is rectangle-only and double-width M5 wires met their vias
+in notched shapes that detailed routing of route-6 left as 111 violations.
+Held to M5 to M7, the clock nets had M6 as their
 only west-east layer, the same layer that alone crosses the macro rows, and
 global route of route-3 overflowed there; below the clock gates the rule was
 dropped by the router net by net in route-2, so those nets do without it.

@@ -425,13 +425,17 @@ check_placement -verbose
 global_connect
 
 # clock nets at double width and spacing
+# M5 keeps its own width. Every layer is rectangle-only, and a double-width M5 wire
+# met its vias in notched shapes that detailed routing of route-6 could not clear
+# (111 markers, all on clock trunks).
 set widths {}
 set spacings {}
 foreach name {M2 M3 M4 M5 M6 M7} {
   set layer [$tech findLayer $name]
-  set factor [expr {$name in {M5 M6 M7} ? 2 : 1}]
-  lappend widths $name [expr {$factor * double([$layer getWidth]) / $dbu}]
-  lappend spacings $name [expr {$factor * double([$layer getSpacing]) / $dbu}]
+  set width_factor [expr {$name in {M6 M7} ? 2 : 1}]
+  set spacing_factor [expr {$name in {M5 M6 M7} ? 2 : 1}]
+  lappend widths $name [expr {$width_factor * double([$layer getWidth]) / $dbu}]
+  lappend spacings $name [expr {$spacing_factor * double([$layer getSpacing]) / $dbu}]
 }
 create_ndr -name clock_double -width $widths -spacing $spacings
 
