@@ -117,6 +117,22 @@ global_connect
 tee -file $out/route_global_incremental.rpt "global_route -end_incremental -congestion_report_file $out/route_congestion_repair.rpt"
 
 estimate_parasitics -global_routing
+
+# second hold pass
+# Legalizing the first pass's buffers and routing them moved enough to leave hold at
+# -2.4 ps in route-6, after the pass had ended at +5.0 ps.
+if {[sta::worst_slack -min] < 0} {
+  global_route -start_incremental
+  if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 5} message]} {
+    puts "second hold pass stopped: $message"
+  }
+  join_fence
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  tee -file $out/route_global_incremental2.rpt "global_route -end_incremental -congestion_report_file $out/route_congestion_repair2.rpt"
+  estimate_parasitics -global_routing
+}
 puts "at global route, after repair:"
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
