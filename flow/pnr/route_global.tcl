@@ -104,7 +104,21 @@ report_worst_slack -max -digits 1 > $report
 report_tns -max -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report
 
-global_route -start_incremental
+# Repaired cells are routed again by a whole global route, bounded and checked as
+# the first one. In run8 the incremental route (global_route -end_incremental) after
+# 164 hold buffers and a legalization that moved cells up to 8.2 um ran for over
+# 75 minutes without a figure; a whole route takes about ten.
+proc reroute {name} {
+  global out
+  tee -file $out/route_global_$name.rpt "global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $out/route_congestion_$name.rpt -verbose"
+  set overflow [total_overflow $out/route_global_$name.rpt]
+  puts "global-route overflow after $name: $overflow"
+  if {$overflow > 0} {
+    write_db $out/5_1_grt_overflow.odb
+    error "global route after $name left $overflow overflow; see $out/route_congestion_$name.rpt"
+  }
+}
+
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
 if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 5} message]} {
@@ -114,15 +128,13 @@ join_fence
 detailed_placement
 check_placement -verbose
 global_connect
-tee -file $out/route_global_incremental.rpt "global_route -end_incremental -congestion_report_file $out/route_congestion_repair.rpt"
-
+reroute repair
 estimate_parasitics -global_routing
 
 # second hold pass
-# Legalizing the first pass's buffers and routing them moved enough to leave hold at
+# Legalizing the first pass's buffers and routing them again moved enough to leave hold at
 # -2.4 ps in route-6, after the pass had ended at +5.0 ps.
 if {[sta::worst_slack -min] < 0} {
-  global_route -start_incremental
   if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 5} message]} {
     puts "second hold pass stopped: $message"
   }
@@ -130,7 +142,7 @@ if {[sta::worst_slack -min] < 0} {
   detailed_placement
   check_placement -verbose
   global_connect
-  tee -file $out/route_global_incremental2.rpt "global_route -end_incremental -congestion_report_file $out/route_congestion_repair2.rpt"
+  reroute repair2
   estimate_parasitics -global_routing
 }
 puts "at global route, after repair:"
