@@ -123,6 +123,10 @@ $(out)/6_final.gds: $(out)/6_final.odb
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(out)/gds.log
 	mv $(out)/6_final.tmp.gds $@
 
+# picture of the routed layout
+$(out)/layout_routed.png: $(out)/6_final.gds $(flow)/routed_image.py
+	klayout -zz -r $(flow)/routed_image.py -rd source=$(out)/6_final.gds -rd image=$@
+
 lefs := $(subst $(space),$(comma),$(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_64x64.lef fakeregfile_128x64.lef))
 
@@ -137,7 +141,7 @@ $(out)/facts.json: $(out)/facts.sha $(out)/3_place.odb
 $(base)/outline.txt $(base)/trk.scan.v:
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) VARIANT=base THREADS=$(THREADS) $(base)/2_4_scan.odb
 
-.PHONY: floorplan pdn pins scan place groute floorplan-facts check check-case cts route final gds FORCE
+.PHONY: floorplan pdn pins scan place groute floorplan-facts check check-case cts route final gds routed-image FORCE
 floorplan: $(out)/2_1_floorplan.odb
 pdn: $(out)/2_2_pdn.odb
 pins: $(out)/2_3_pins.odb
@@ -149,6 +153,7 @@ cts: $(out)/4_3_shift.odb
 route: $(out)/5_2_route.odb
 final: $(out)/6_final.odb
 gds: $(out)/6_final.gds
+routed-image: $(out)/layout_routed.png
 check: $(out)/facts.json
 	python3 $(root)/scripts/check_floorplan.py $(out)/facts.json
 
