@@ -104,45 +104,63 @@ report_worst_slack -max -digits 1 > $report
 report_tns -max -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report
 
-# Repaired cells are routed again by a whole global route, bounded and checked as
-# the first one. In run8 the incremental route (global_route -end_incremental) after
-# 164 hold buffers and a legalization that moved cells up to 8.2 um ran for over
-# 75 minutes without a figure; a whole route takes about ten.
-proc reroute {name} {
-  global out
-  tee -file $out/route_global_$name.rpt "global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $out/route_congestion_$name.rpt -verbose"
-  set overflow [total_overflow $out/route_global_$name.rpt]
-  puts "global-route overflow after $name: $overflow"
-  if {$overflow > 0} {
-    write_db $out/5_1_grt_overflow.odb
-    error "global route after $name left $overflow overflow; see $out/route_congestion_$name.rpt"
+# repair on global-route wires
+# Only the new and resized cells are legalized, with every other cell locked, so that
+# the incremental route has few nets to route again. In route-7, legalizing 164 hold
+# buffers with all cells free moved cells by 7,020 um in all, and the route that
+# followed, incremental or whole, did not converge in 30 rounds and went on dropping
+# the clock rule net by net (over 75 minutes without a figure).
+proc legalize_new_cells {} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists ::placed_master($name)] && $::placed_master($name) == [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] == "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  join_fence
+  set failed [catch {detailed_placement} message]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {$failed} {
+    error "legalization of the new cells failed: $message"
+  }
+  check_placement -verbose
+  global_connect
+}
+proc record_cells {} {
+  array unset ::placed_master
+  foreach inst [[ord::get_db_block] getInsts] {
+    set ::placed_master([$inst getName]) [[$inst getMaster] getName]
   }
 }
 
+record_cells
+global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
 if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 5} message]} {
   puts "hold repair stopped: $message"
 }
-join_fence
-detailed_placement
-check_placement -verbose
-global_connect
-reroute repair
+legalize_new_cells
+tee -file $out/route_global_incremental.rpt "global_route -end_incremental -congestion_report_file $out/route_congestion_repair.rpt"
 estimate_parasitics -global_routing
 
 # second hold pass
-# Legalizing the first pass's buffers and routing them again moved enough to leave hold at
+# Legalizing the first pass's buffers and routing them moved enough to leave hold at
 # -2.4 ps in route-6, after the pass had ended at +5.0 ps.
 if {[sta::worst_slack -min] < 0} {
+  record_cells
+  global_route -start_incremental
   if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 5} message]} {
     puts "second hold pass stopped: $message"
   }
-  join_fence
-  detailed_placement
-  check_placement -verbose
-  global_connect
-  reroute repair2
+  legalize_new_cells
+  tee -file $out/route_global_incremental2.rpt "global_route -end_incremental -congestion_report_file $out/route_congestion_repair2.rpt"
   estimate_parasitics -global_routing
 }
 puts "at global route, after repair:"
