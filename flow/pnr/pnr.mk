@@ -74,7 +74,9 @@ $(eval $(call stamp,cts_repair,$(out)/cts.sha $(common) $(flow)/fence.tcl $(flow
 $(eval $(call stamp,shift,$(out)/cts_repair.sha $(common) $(flow)/fence.tcl $(flow)/shift_hold.tcl $(SHIFT_SDC)))
 $(eval $(call stamp,route_global,$(out)/shift.sha $(common) $(flow)/fence.tcl $(flow)/route_global.tcl $(SDC)))
 $(eval $(call stamp,route_detail,$(out)/route_global.sha $(flow)/route_detail.tcl))
-$(eval $(call stamp,finish,$(out)/route_detail.sha $(common) $(flow)/finish.tcl $(SDC)))
+$(eval $(call stamp,route_extract,$(out)/route_detail.sha $(common) $(flow)/route_extract.tcl $(SDC)))
+$(eval $(call stamp,route_eco,$(out)/route_extract.sha $(common) $(flow)/fence.tcl $(flow)/route_eco.tcl $(SDC)))
+$(eval $(call stamp,finish,$(out)/route_eco.sha $(common) $(flow)/finish.tcl $(SDC)))
 
 $(out)/2_1_floorplan.odb: $(out)/floorplan.sha
 	$(call run,floorplan)
@@ -106,7 +108,13 @@ $(out)/5_1_grt.odb: $(out)/route_global.sha $(out)/4_3_shift.odb
 $(out)/5_2_route.odb: $(out)/route_detail.sha $(out)/5_1_grt.odb
 	$(call run,route_detail)
 
-$(out)/6_final.odb: $(out)/finish.sha $(out)/5_2_route.odb
+$(out)/5_2_route.spef: $(out)/route_extract.sha $(out)/5_2_route.odb
+	$(call run,route_extract)
+
+$(out)/5_3_eco.odb: $(out)/route_eco.sha $(out)/5_2_route.spef
+	$(call run,route_eco)
+
+$(out)/6_final.odb: $(out)/finish.sha $(out)/5_3_eco.odb
 	$(call run,finish)
 
 # GDS
@@ -141,7 +149,7 @@ $(out)/facts.json: $(out)/facts.sha $(out)/3_place.odb
 $(base)/outline.txt $(base)/trk.scan.v:
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) VARIANT=base THREADS=$(THREADS) $(base)/2_4_scan.odb
 
-.PHONY: floorplan pdn pins scan place groute floorplan-facts check check-case cts route final gds routed-image FORCE
+.PHONY: floorplan pdn pins scan place groute floorplan-facts check check-case cts route eco final gds routed-image FORCE
 floorplan: $(out)/2_1_floorplan.odb
 pdn: $(out)/2_2_pdn.odb
 pins: $(out)/2_3_pins.odb
@@ -151,6 +159,7 @@ groute: $(out)/congestion.rpt
 floorplan-facts: $(out)/facts.json
 cts: $(out)/4_3_shift.odb
 route: $(out)/5_2_route.odb
+eco: $(out)/5_3_eco.odb
 final: $(out)/6_final.odb
 gds: $(out)/6_final.gds
 routed-image: $(out)/layout_routed.png
