@@ -94,7 +94,39 @@ foreach inst [$block getInsts] {
 puts "ECO: $changed cells new or resized, wires of $rerouted nets destroyed"
 
 global_route -end_incremental -congestion_report_file $out/route_eco_congestion.rpt
-detailed_route -output_drc $out/route_eco_drc.rpt -verbose 1
+
+# The router can stop on a pin without an access point (DRT-1231) on a net that the
+# ECO did not touch, as it did on two scan-enable pins in route-7. That net's wires
+# are destroyed too and the route is run again.
+for {set attempt 1} {1} {incr attempt} {
+  set log $out/route_eco_detail_$attempt.log
+  if {![catch {tee -file $log "detailed_route -output_drc $out/route_eco_drc.rpt -verbose 1"} message]} {
+    break
+  }
+  set file [open $log]
+  set text [read $file]
+  close $file
+  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {$attempt == 3 || $pins == {}} {
+    error "detailed route of the ECO failed: $message"
+  }
+  foreach {line pin} $pins {
+    set split [string last / $pin]
+    set inst_name [string range $pin 0 [expr {$split - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst == "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst == "NULL"} {
+      error "no instance $inst_name for pin $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    puts "pin $pin without access: wires of [$net getName] destroyed"
+    if {[$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 
 write_db $out/5_3_eco.odb
 puts "route eco: [expr {[clock seconds] - $start}] s"
