@@ -51,6 +51,26 @@ proc scan_chain_flops {block chain} {
   return [list $first_net $flops]
 }
 
+proc drives_through_buffers {net inst} {
+  # whether the net reaches the instance's input directly or through buffers
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {$load == $inst} {
+      return 1
+    }
+    if {[regexp {^BUF} [[$load getMaster] getName]]} {
+      set output [$load findITerm Y]
+      if {[$output getNet] != "NULL" && [drives_through_buffers [$output getNet] $inst]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 proc order_scan_by_leaf {block out} {
   set order_file [open $out/chain_order_leaf.txt w]
   set total_before 0
@@ -58,7 +78,8 @@ proc order_scan_by_leaf {block out} {
   for {set chain 0} {$chain < 16} {incr chain} {
     lassign [scan_chain_flops $block $chain] first_net flops
     set driver [$block findInst scan_out_driver_$chain]
-    if {$driver == "NULL" || [[$driver findITerm A] getNet] != [[[lindex $flops end] findITerm QN] getNet]} {
+    # Repair at placement can buffer the last hop to the output driver.
+    if {$driver == "NULL" || ![drives_through_buffers [[[lindex $flops end] findITerm QN] getNet] $driver]} {
       error "chain $chain: traced [llength $flops] flops, but they do not end at scan_out_driver_$chain"
     }
     # units: a synchronizer's two stages travel together
