@@ -6,7 +6,7 @@
 
 The picture shows the base revision of run place-3: the two staggered rows of data macros above the south strip, the metadata macro at the west end of the band, the CAM fence in the north-west, the notch (hatched red), the supply straps and the pins.
 
-**The design is not signed off.** In run route-6 the base revision was placed, given its clock tree and repair, and globally routed with no overflow (setup +6.0 ps and hold -2.4 ps on global-route parasitics), but its detailed routing stalled at about 200 violations, most of them where the core grid's first M5 strap crossed the escape of the west edge's pins. The straps now keep about 9 um from both side edges (8b1e330), and the next run starts from the power grid; the final database, GDS and the whole sign-off run are still to come. The reduced revision was placed with the same flow and misses setup by 317 ps at placement. The RTL is frozen at commit 88f8cf5.
+**The design is not signed off.** Run route-7 took the base revision through detailed routing for the first time: the router ended with one violation, a clock wire on M2 too close to the notch's obstruction. Extracted, the routed database read setup -44.4 ps and hold -1.5 ps. The scripted ECO stage (`make eco`) resized 42 cells and added one buffer and 22 hold buffers, which its repair put at setup +0.2 ps and hold +3.1 ps, but its detailed route had not finished when this was written. Filler, GDS, extracted timing after the ECO and the whole sign-off run in both modes are not yet recorded, so there is no `signoff/pending` list and no `runs/signoff.csv`. The reduced revision now places at +42.2 ps with a higher target density, but its global route after the clock tree overflowed at the west end of the band. The RTL is frozen at commit 88f8cf5.
 
 ## Targets and results
 
@@ -14,19 +14,19 @@ Figures are from the commit that last changed this file and the runs named; run 
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 1.25 ns, slack >= 0 | +6.0 ps, TNS 0, after repair at global route; +12.6 ps after the clock tree (wires estimated from placement); +52.0 ps at placement | route-6 |
-| hold at FF | slack >= 0 | -2.4 ps at global route after 5,443 hold buffers at the tree and 66 more at global route; shift +10.0 ps after 14 buffers at the tree (wires estimated from placement) | route-6 |
+| core clock, setup at SS with OCV | 1.25 ns, slack >= 0 | -44.4 ps, TNS -661 ps on 35 endpoints, on the routed database (OpenROAD extraction), before the ECO; +14.6 ps after repair at global route; +14.0 ps after the clock tree (wires estimated from placement); +21.9 ps at placement | route-7 |
+| hold at FF | slack >= 0 | -1.5 ps on the routed database (OpenROAD extraction), before the ECO; +2.7 ps after repair at global route, with 6,665 hold buffers at the tree and 164 more at global route; shift +10.1 ps after 12 buffers at the tree (wires estimated from placement) | route-7 |
 | accepted messages, both channels offered | >= 990 per 1,000 | 1000 (mean media latency 0.75 N), 999 (latency N - 1) | bench, test=workload and test=full_rate |
 | DRS lines, reads only | >= 990 per 1,000 | 997 (0.75 N), 1000 (N - 1) | same |
 | request to `mc_req_valid` | <= 6 cycles | 5 | bench, all runs |
 | completion to `s2m_drs_valid` | <= 5 cycles | 4 | same |
 | entries | 64 to 128 | 64 lines at the media, 72 table rows | entries |
 | cells | about 50,000 | 53,956 logic cells (`signoff run --only size`) | RTL 88f8cf5 |
-| utilization, base | 51% | 50.97% of the frozen netlist; 59.35% of the cells after repair at global route | place-3, route-6 |
+| utilization, base | 51% | 50.97% of the frozen netlist; 59.80% of the cells on the routed database, before the ECO | place-3, route-7 |
 | utilization, reduced | 55% | 54.87% with a 7.56 um strip (computed, not placed) | floorplan of RTL 88f8cf5 |
-| SLVT share | <= 35% of cells | 6.3% of all cells, 8.5% of logic cells | route-6, after repair at global route |
-| clock insertion and skew at SS | <= 300 ps, <= 40 ps | registers 364.5 to 403.3 ps (mean 384.2), skew 38.8 ps (FF 29.0 ps); with the register files, which are clocked about 37 ps early on purpose, 66.4 ps (the project's clock check on the shift-repaired database, derates removed, wires estimated from placement) | route-6 |
-| signal layers | M1 to M7, supplies M8 and M9 | signals M2 to M7; global-route overflow 0 at placement and 0 after the clock tree (clock nets on M4 to M7); detailed routing stopped at 209 violations after 19 iterations | route-6 |
+| SLVT share | <= 35% of cells | 6.1% of all cells, 8.5% of logic cells | route-7, routed database before the ECO |
+| clock insertion and skew at SS | <= 300 ps, <= 40 ps | registers 378.4 to 419.4 ps (mean 393.8), skew 41.1 ps (FF 43.8 ps); the register files, clocked about 36 ps early on purpose, 348.3 to 365.4 ps (the project's clock check on the shift-repaired database, derates removed, wires estimated from placement) | route-7 |
+| signal layers | M1 to M7, supplies M8 and M9 | signals M2 to M7, clock nets M4 to M7; global-route overflow 0 after the clock tree; detailed routing ended with 1 violation after 55 iterations | route-7 |
 | horizontal use at band cuts | < 80% per layer | M2 44.0%, M4 58.1%, M6 49.7% | route-6 |
 | static IR drop | <= 2.5% per rail | not measured | |
 | coverage | 90% of lines and branches | 100%, 100% | `make mutants` at 88f8cf5 |
@@ -41,16 +41,18 @@ Figures are from the commit that last changed this file and the runs named; run 
 - Floorplan, power grid, pins, scan (15 `clk` chains of 951 or 952 flops, one `reg_clk` chain of 184), placement and the floorplan check of the base revision (place-3, CAM region 54.6%, global-route overflow at placement 142).
 - Clock tree without the tree builder's latency balancing, balanced branch by branch to a fixed target, with the register files on leaf buffers of their own 40 ps ahead of the registers, scan chains reordered leaf by leaf (hops between leaves 11,010 to 3,439), and func and shift repair (route-3; hold buffers 15,134 with -16.6 ps left in route-2, 7,089 with +10.0 ps in route-3), and the RwD input gate, with 651 registers, copied by location into 16 gates (route-5; registers' skew 108.7 to 42.6 ps).
 - Global route after the clock tree, without overflow (route-6). Route-5's 106 overflow sat in six bands over the metadata macro, where the macro grid's full via stacks closed every M6 track under each M8 strap; with stacks of at most four cuts the same flow routed clean at placement and after the tree (`runs/route-4.rst`, `runs/route-6.rst`).
+- Detailed routing of the base (route-7): the router ended with one violation after 55 iterations, where route-6 stalled at about 200. Moving the core grid's M5 straps away from the side edges and keeping the clock trunks at single M5 width removed both of route-6's clusters (`runs/route-7.rst`). Repair at global route now legalizes only the new cells, with every other cell locked, which let the incremental route finish at once after it had run for over 75 minutes with all cells free.
+- Extraction of the routed database in a session of its own, and a scripted ECO on it (`make eco`): setup and hold repair on the extracted parasitics, legalization of the new and resized cells only, an incremental global route and detailed routing, with nets whose pins lose their access points routed again. It was first tried on OpenROAD-flow-scripts' gcd example, where it took hold from -11.6 to +11.9 ps and routed clean.
 - A first measure of the tool-noise floor at placement (`runs/noise.rst`, a control and two perturbed runs): a shuffled netlist and a 1.7 um shift of the metadata macro moved wirelength and HPWL by about 1%, band use by 2 points and setup slack at placement by 59 ps.
 - The project's own checks (`make own-checks`, each failing on its bad case in `make own-checks-cases`): scan flush, four-state reset simulation, Vt mix, utilization, clock insertion and skew, and latencies. The design is flat, so no flat-timing script across a hierarchy is needed.
 - Hand-off views (`make views`), tested on a placed database only.
 
 ## Open
 
-- Detailed routing: route-6 fell to 209 violations after 19 iterations and was stopped. Of 225 violations in the router's report after the sixteenth iteration, 82 lay at x = 4.0 to 4.5 um, at the core grid's first M5 strap pair, whose rail stacks stood in the escape of the west edge's pins (309 pins between y = 28 and 50 um, 77% of the area beside them filled with cells), and 108 were rectangle-only markers on M5 over the macro band (`runs/route-6.rst`). The straps now start and end about 9 um from the side edges; whether that clears the west edge, and what the M5 markers need, awaits the next run. Filler, GDS, extracted timing and the whole sign-off run in both modes (`make signoff`) follow it, so there is no `signoff/pending` list and no `runs/signoff.csv` yet. Hold read -2.4 ps at FF on global-route parasitics, so a scripted ECO after detailed routing is likely to be needed.
-- The plan puts clock wires on M5 to M7 with double width and spacing. The flow keeps the rule on the 55 trunks above the clock gates only and lets clock nets use M4 to M7, for the reasons in the specification (section Clock tree). Route-6 routed globally with these settings; the plan's rule was not tried again on the new power grid.
-- Clock insertion is 384 ps on average and up to 403 ps against the plan's 300 ps (route-6); the project's clock check fails on insertion, and on skew when the register files, clocked early on purpose, are counted (66.4 ps at SS, 49.1 ps at FF). The registers alone have 38.8 ps of skew at SS. Port-register skew against the 30 ps that the port budgets allow has not been measured since the RwD gate was split.
-- The reduced revision: placed with the flow of route-6, it misses setup at placement by 317.1 ps (TNS -86.5 ns), on paths from the ingress unit into the table through long buffered wires, with global-route overflow 143, where the base has +52.0 ps and 0 (`runs/route-6.rst`). The cause has not been analysed; its clock tree and routing are open.
+- The routed base database: the router left one spacing violation on M2 at the notch's edge, and the ECO's own detailed route is the last chance to clear it before sign-off's routing check. The west end of the band, beside the metadata macro, was the last place to route clean (128 of 135 violations after the tenth iteration at x = 4 to 8 um, y = 30 to 40 um). At placement its cells cover half of that area, but the hold buffers of the link's input paths (413 BUFx2 in one 10 by 10 um square) bring it to 81%. A placement that capped the density there at 50% by a partial blockage failed legalization (768 cells) and was not analysed further. Filler, GDS, extracted timing after the ECO and the whole sign-off run in both modes (`make signoff`) are still to be recorded, so there is no `signoff/pending` list and no `runs/signoff.csv` yet.
+- The plan puts clock wires on M5 to M7 with double width and spacing. The flow keeps the rule on the trunks above the clock gates only (62 nets in route-7) and lets clock nets use M4 to M7, for the reasons in the specification (section Clock tree). Route-6 routed globally with these settings; the plan's rule was not tried again on the new power grid.
+- Clock insertion is 394 ps on average and up to 419 ps against the plan's 300 ps (route-7), and the registers' skew is 41.1 ps at SS and 43.8 ps at FF, over the 40 ps limit (route-6 had 38.8 and 29.0 ps). The project's clock check fails on both. The late clock also sets the size of the input paths' hold repair. Port-register skew against the 30 ps that the port budgets allow has not been measured since the RwD gate was split.
+- The reduced revision: at the placer's target density of 0.60 it missed setup by 317.1 ps at placement, because the placer raised the target to the uniform density of 0.63 and had no room left to pull paths together. At 0.68 it places at +42.2 ps, and its tree and repair end at +14.3 ps and +10.0 ps, but its global route after the tree left 4,804 overflow, almost all of it within 20 um of the west edge and below y = 60 um, where the link's buses, the metadata macro's pins and the input hold buffers meet (`runs/route-7.rst`). The floorplan of the west end of the band needs more room in both revisions.
 - Mutant survivors: three. Number 8 inverts a clock gate's test enable on one data lane of the DRS port, which changes `s2m_drs_data` only while `s2m_drs_valid` is low; the interface specification gives no rule for the data while valid is low, so the bench cannot fail it. Number 14 inverts a constant bit in the reset write of the snoop slots' state, and number 100 (control) holds that write's reset at 1. The core-reset test now fills all 16 snoop slots in four phases before the reset and checks STATUS, BISnp, `dir_cmp` and stale BIRsps after it; both mutants still survive, and a bench built against the mutated design gave the same port outputs as the design in every trial made (30 seeds, three start states, reset pulses of one to three edges, in `func` and `test_mode`). Whether another path clears the slots in reset has not been shown from the RTL.
 - The interface specification leaves some bounds unstated (priority between NDR sources, how often an entry can be passed by other lines, BISnp delay under load, allocation to `mc_req_valid` for a released Req); the bench applies its own stated assumptions there.
 - A floorplan choice is to be kept only when its gain exceeds the spread of three perturbed runs (*Revisiting Inherent Noise Floors for Interconnect Prediction*, sections 3 and 5). Two perturbed runs and a control finished at placement (`runs/noise.rst`); the netlist shuffle reached the database unchanged, since OpenROAD orders instances by name, and the rename run was stopped unfinished, so the spread rests on fewer perturbations than the rule asks and on placement only. A repeat on identical input moved 78 instances in legalization, so runs are not exactly repeatable even at one thread count.
@@ -68,7 +70,9 @@ The test command is `.ci/run`. It runs `make model-test`, then synthesis through
 | `make groute` | global route of the placed database, congestion and band use |
 | `make cts` | clock tree, func repair and shift-mode hold (`4_1_cts`, `4_2_repair`, `4_3_shift`) |
 | `make route` | global route with repair, then detailed route (`5_1_grt`, `5_2_route`) |
+| `make eco` | extraction of the routed database (`5_2_route.spef`), then the ECO on it (`5_3_eco`), which only copies the database when setup is met and hold has 3 ps |
 | `make final gds` | filler, the final database, DEF, netlist and SPEF, and the GDS |
+| `make routed-image` | a picture of the routed GDS (`layout_routed.png`) |
 | `make views` | GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist and each mode's SDC under `build/views/` |
 | `make signoff` | everything above, the whole `signoff run`, the project's own checks and their bad cases |
 | `make bench` | `signoff run --only lock,design,bench` |
