@@ -76,7 +76,7 @@ $(eval $(call stamp,route_global,$(out)/shift.sha $(common) $(flow)/fence.tcl $(
 $(eval $(call stamp,route_detail,$(out)/route_global.sha $(flow)/route_detail.tcl))
 $(eval $(call stamp,route_extract,$(out)/route_detail.sha $(common) $(flow)/route_extract.tcl $(SDC)))
 $(eval $(call stamp,route_eco,$(out)/route_extract.sha $(common) $(flow)/fence.tcl $(flow)/route_eco.tcl $(SDC)))
-$(eval $(call stamp,finish,$(out)/route_eco.sha $(common) $(flow)/finish.tcl $(SDC)))
+$(eval $(call stamp,finish,$(out)/route_detail.sha $(common) $(flow)/finish.tcl $(SDC)))
 
 $(out)/2_1_floorplan.odb: $(out)/floorplan.sha
 	$(call run,floorplan)
@@ -111,10 +111,12 @@ $(out)/5_2_route.odb: $(out)/route_detail.sha $(out)/5_1_grt.odb
 $(out)/5_2_route.spef: $(out)/route_extract.sha $(out)/5_2_route.odb
 	$(call run,route_extract)
 
+# The ECO stays out of the chain to the GDS until it routes clean: on route-7 its
+# detailed route stopped three times on pins without access points and then stalled.
 $(out)/5_3_eco.odb: $(out)/route_eco.sha $(out)/5_2_route.spef
 	$(call run,route_eco)
 
-$(out)/6_final.odb: $(out)/finish.sha $(out)/5_3_eco.odb
+$(out)/6_final.odb: $(out)/finish.sha $(out)/5_2_route.odb
 	$(call run,finish)
 
 # GDS
