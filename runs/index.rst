@@ -157,12 +157,12 @@ is an estimate too.
      - 56.77%
    * - route-7 base
      - RTL 88f8cf5; core M5 straps 9 um from the side edges, single-width M5 clock trunks, repair at global route with routed cells locked; 8 threads
-     - detailed route; ECO under way
-     - -44.4 routed, extracted, before the ECO (+14.6 at global route)
+     - GDS and the whole sign-off run (the ECO stalled and was left out)
+     - -44.4 (sign-off, extracted; +14.6 at global route)
      - -661.4
-     - -1.5 routed, extracted, before the ECO (6,665 + 164 hold buffers)
+     - -1.5 (sign-off, FF, both modes; 6,665 + 164 hold buffers)
      - 0 after 16 rounds after the tree
-     - 1 router violation (M2 spacing at the notch)
+     - 1 router marker; DRC deck 277 markers of 4 rules, at the first core M5 strap
      - 11,675 um2 cells, 59.80%
    * - route-7 reduced
      - the scan netlist of route-7 in the reduced outline, target density 0.68; 4 threads
@@ -184,6 +184,7 @@ route overflows), ``route-4.rst`` (clock gates split by location, runs
 route-4 and route-5, and the cause of route-5's overflow), ``noise.rst``
 (the tool-noise floor at placement) and ``route-6.rst`` (the macro grid's
 short via stacks, detailed routing stalled at the west edge, and the reduced
-revision at placement) and ``route-7.rst`` (the first routed database, the
-ECO stage, and the reduced revision's density and congestion), with
+revision at placement) and ``route-7.rst`` (the first routed database, its
+whole sign-off run, the ECO stage, and the reduced revision's density and
+congestion), with
 excerpts in the folders of the same names.

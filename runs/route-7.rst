@@ -161,6 +161,65 @@ routed cells locked moved 50 cells by at most 1.9 um. Its first detailed
 route stopped after five minutes with DRT-1231, no access point on the
 scan-enable pins of ``u_cam.g_row[10].address[43]`` and
 ``u_media.mc_req_addr[28]``, neither of them touched by the ECO. The stage
-destroyed those two nets' wires and ran the route again, which passed the
-point where the first had stopped. It had not finished when this record
-was written, so the ECO's figures above are the repair's own estimates.
+destroyed those two nets' wires and ran the route again in the same session.
+The second route stopped the same way on a third scan-enable pin
+(``u_resp.g_store[49].response[29]``), and the third finished its first
+iteration with 3,251 violations, which then stayed at about 1,600 from one
+iteration to the next, each taking only 14 seconds. Each retry had started
+from the violations that the stopped route left behind (436 at the start
+of the second). The ECO was stopped there, and the finish stage went back to
+the routed database, so the final database carries the routed timing and
+its one router violation. The ECO stays a stage of its own (``make eco``).
+
+Final database and GDS
+----------------------
+
+Filler (270,617 cells), the final database, DEF, netlist and SPEF were
+written from the routed database, and the GDS was streamed with the
+platform's layer map (``runs/route-7/final.txt``, picture in
+``runs/route-7/layout_routed.png``). The stage scripts are those of
+fff39cd. Because the placement and scan-order changes for the reduced
+revision came in between, their content stamps no longer match the base's
+stages, so finish and the stream were run from their commands in
+``flow/pnr/pnr.mk`` by hand, on the routed database of this run.
+
+Sign-off
+--------
+
+The whole sign-off run (``signoff run signoff/trk.toml``, both modes, SS, TT
+and FF, at 8 parallel checks) judged the final database and GDS. Its checks'
+verdicts, as far as they had come when this record was written, are in
+``runs/route-7/signoff.txt`` and the worst paths of each mode in
+``runs/route-7/worst_paths.txt``. Every miss stands in ``signoff/pending``.
+
+Passed: lock, size, placement, grid, structure, design, bench, crossings,
+coverage, equivalence, LVS, parasitics, corners, power, macros,
+gate-level simulation of the final netlist, constraints (sdc) and
+constrained paths. The misses:
+
+=================  ==========================================================
+check              miss
+=================  ==========================================================
+slack              setup -44.4 ps at SS on 35 endpoints (TNS -661 ps); hold
+                   -1.5 ps at FF on 5 endpoints in both modes
+electrical         slew over 0.32 ns on 138 pins at SS, 6 at TT, 3 at FF
+ir                 VDD 3.04% at the east edge, VSS 23.5% at the west edge
+drc                M6.W.2 (146), V1.S.3 (102), V7.M7.EN.1 (27), M6.W.3 (2)
+routing            the router's one M2 spacing marker at the notch
+clocks             clock slew over 60 ps at TT on 134 of 14,463 clock pins
+=================  ==========================================================
+
+Sign-off's timing equals the flow's own extraction to the picosecond, so the
+flow's figures can be trusted for the ECO. The IR drop and most DRC
+markers sit at the side edges, where the core grid's M5 straps now stop
+about 9 um in: the east edge's cells are fed over 9 um of M1 rail, and the
+first strap pair at x = 9.34 um carries the V1, M6 and V7 markers. The VSS
+figure is far beyond what a 9 um rail explains and has not been analysed.
+
+The project's own checks on the final outputs: the scan flush of all 16
+chains, the four-state reset simulation, the Vt mix (SLVT 6.1% of cells)
+and utilization (59.80%) pass. The clock check on the extracted database
+fails (``runs/route-7/clock_check_final.txt``): the registers' insertion at
+SS is 370.9 to 435.8 ps (mean 396.4, limit 300), and their skew 64.9 ps at
+SS and 46.3 ps at FF (limit 40), well above the 41.1 and 43.8 ps estimated
+from placement.

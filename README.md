@@ -6,7 +6,7 @@
 
 The picture shows the base revision of run place-3: the two staggered rows of data macros above the south strip, the metadata macro at the west end of the band, the CAM fence in the north-west, the notch (hatched red), the supply straps and the pins.
 
-**The design is not signed off.** Run route-7 took the base revision through detailed routing for the first time: the router ended with one violation, a clock wire on M2 too close to the notch's obstruction. Extracted, the routed database read setup -44.4 ps and hold -1.5 ps. The scripted ECO stage (`make eco`) resized 42 cells and added one buffer and 22 hold buffers, which its repair put at setup +0.2 ps and hold +3.1 ps, but its detailed route had not finished when this was written. Filler, GDS, extracted timing after the ECO and the whole sign-off run in both modes are not yet recorded, so there is no `signoff/pending` list and no `runs/signoff.csv`. The reduced revision now places at +42.2 ps with a higher target density, but its global route after the clock tree overflowed at the west end of the band. The RTL is frozen at commit 88f8cf5.
+**The design is not signed off.** Run route-7 took the base revision through detailed routing for the first time: the router ended with one violation, a clock wire on M2 too close to the notch's obstruction. Extracted, the routed database reads setup -44.4 ps and hold -1.5 ps. The scripted ECO stage (`make eco`) repaired both in its own estimate, but its detailed route stopped on pins without access points and then stalled, so filler and the GDS were made from the routed database as it is. The whole sign-off run of that GDS in both modes passes function, logic, LVS, power and placement, and fails on clock slew at TT, setup and hold (by 44.4 and 1.5 ps), slew, IR drop at the side edges, DRC at the first core strap and the router's one marker. Every miss is listed in `signoff/pending`, and the project's own clock check fails on insertion and skew. The reduced revision now places at +42.2 ps with a higher target density, but its global route after the clock tree overflowed at the west end of the band. The RTL is frozen at commit 88f8cf5.
 
 ## Targets and results
 
@@ -14,21 +14,21 @@ Figures are from the commit that last changed this file and the runs named; run 
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 1.25 ns, slack >= 0 | -44.4 ps, TNS -661 ps on 35 endpoints, on the routed database (OpenROAD extraction), before the ECO; +14.6 ps after repair at global route; +14.0 ps after the clock tree (wires estimated from placement); +21.9 ps at placement | route-7 |
-| hold at FF | slack >= 0 | -1.5 ps on the routed database (OpenROAD extraction), before the ECO; +2.7 ps after repair at global route, with 6,665 hold buffers at the tree and 164 more at global route; shift +10.1 ps after 12 buffers at the tree (wires estimated from placement) | route-7 |
+| core clock, setup at SS with OCV | 1.25 ns, slack >= 0 | -44.4 ps, TNS -661 ps on 35 endpoints (sign-off, extracted); +14.6 ps after repair at global route; +14.0 ps after the clock tree (wires estimated from placement); +21.9 ps at placement | route-7 |
+| hold at FF | slack >= 0 | -1.5 ps on 5 endpoints in func and shift (sign-off, extracted); +2.7 ps after repair at global route, with 6,665 hold buffers at the tree and 164 more at global route | route-7 |
 | accepted messages, both channels offered | >= 990 per 1,000 | 1000 (mean media latency 0.75 N), 999 (latency N - 1) | bench, test=workload and test=full_rate |
 | DRS lines, reads only | >= 990 per 1,000 | 997 (0.75 N), 1000 (N - 1) | same |
 | request to `mc_req_valid` | <= 6 cycles | 5 | bench, all runs |
 | completion to `s2m_drs_valid` | <= 5 cycles | 4 | same |
 | entries | 64 to 128 | 64 lines at the media, 72 table rows | entries |
 | cells | about 50,000 | 53,956 logic cells (`signoff run --only size`) | RTL 88f8cf5 |
-| utilization, base | 51% | 50.97% of the frozen netlist; 59.80% of the cells on the routed database, before the ECO | place-3, route-7 |
+| utilization, base | 51% | 50.97% of the frozen netlist; 59.80% of the cells on the final database | place-3, route-7 |
 | utilization, reduced | 55% | 54.87% with a 7.56 um strip (computed, not placed) | floorplan of RTL 88f8cf5 |
-| SLVT share | <= 35% of cells | 6.1% of all cells, 8.5% of logic cells | route-7, routed database before the ECO |
-| clock insertion and skew at SS | <= 300 ps, <= 40 ps | registers 378.4 to 419.4 ps (mean 393.8), skew 41.1 ps (FF 43.8 ps); the register files, clocked about 36 ps early on purpose, 348.3 to 365.4 ps (the project's clock check on the shift-repaired database, derates removed, wires estimated from placement) | route-7 |
-| signal layers | M1 to M7, supplies M8 and M9 | signals M2 to M7, clock nets M4 to M7; global-route overflow 0 after the clock tree; detailed routing ended with 1 violation after 55 iterations | route-7 |
+| SLVT share | <= 35% of cells | 6.1% of all cells, 8.5% of logic cells | route-7, final database |
+| clock insertion and skew at SS | <= 300 ps, <= 40 ps | registers 370.9 to 435.8 ps (mean 396.4), skew 64.9 ps (FF 46.3 ps); the register files, clocked early on purpose, 340.4 to 366.7 ps (the project's clock check on the final database with its SPEF, derates removed) | route-7 |
+| signal layers | M1 to M7, supplies M8 and M9 | signals M2 to M7, clock nets M4 to M7; global-route overflow 0 after the clock tree; detailed routing ended with 1 violation after 55 iterations, which sign-off's routing check also finds | route-7 |
 | horizontal use at band cuts | < 80% per layer | M2 44.0%, M4 58.1%, M6 49.7% | route-6 |
-| static IR drop | <= 2.5% per rail | not measured | |
+| static IR drop | <= 2.5% per rail | VDD 3.04%, VSS 23.5% (sign-off) | route-7 |
 | coverage | 90% of lines and branches | 100%, 100% | `make mutants` at 88f8cf5 |
 | mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30), 95% (19 of 20) | `make mutants` at 8b130a9 |
 
@@ -42,21 +42,23 @@ Figures are from the commit that last changed this file and the runs named; run 
 - Clock tree without the tree builder's latency balancing, balanced branch by branch to a fixed target, with the register files on leaf buffers of their own 40 ps ahead of the registers, scan chains reordered leaf by leaf (hops between leaves 11,010 to 3,439), and func and shift repair (route-3; hold buffers 15,134 with -16.6 ps left in route-2, 7,089 with +10.0 ps in route-3), and the RwD input gate, with 651 registers, copied by location into 16 gates (route-5; registers' skew 108.7 to 42.6 ps).
 - Global route after the clock tree, without overflow (route-6). Route-5's 106 overflow sat in six bands over the metadata macro, where the macro grid's full via stacks closed every M6 track under each M8 strap; with stacks of at most four cuts the same flow routed clean at placement and after the tree (`runs/route-4.rst`, `runs/route-6.rst`).
 - Detailed routing of the base (route-7): the router ended with one violation after 55 iterations, where route-6 stalled at about 200. Moving the core grid's M5 straps away from the side edges and keeping the clock trunks at single M5 width removed both of route-6's clusters (`runs/route-7.rst`). Repair at global route now legalizes only the new cells, with every other cell locked, which let the incremental route finish at once after it had run for over 75 minutes with all cells free.
-- Extraction of the routed database in a session of its own, and a scripted ECO on it (`make eco`): setup and hold repair on the extracted parasitics, legalization of the new and resized cells only, an incremental global route and detailed routing, with nets whose pins lose their access points routed again. It was first tried on OpenROAD-flow-scripts' gcd example, where it took hold from -11.6 to +11.9 ps and routed clean.
+- Extraction of the routed database in a session of its own (`make eco` runs it first).
 - A first measure of the tool-noise floor at placement (`runs/noise.rst`, a control and two perturbed runs): a shuffled netlist and a 1.7 um shift of the metadata macro moved wirelength and HPWL by about 1%, band use by 2 points and setup slack at placement by 59 ps.
 - The project's own checks (`make own-checks`, each failing on its bad case in `make own-checks-cases`): scan flush, four-state reset simulation, Vt mix, utilization, clock insertion and skew, and latencies. The design is flat, so no flat-timing script across a hierarchy is needed.
-- Hand-off views (`make views`), tested on a placed database only.
+- Hand-off views (`make views`), tested on a placed database only. From route-7's final database the GDS, LEF, Liberty and SPEF at SS, TT and FF, the netlist and the func SDC were built under `build/views/base/`, and the shift SDC was being written at this commit; they were not checked beyond their own runs.
 
 ## Open
 
-- The routed base database: the router left one spacing violation on M2 at the notch's edge, and the ECO's own detailed route is the last chance to clear it before sign-off's routing check. The west end of the band, beside the metadata macro, was the last place to route clean (128 of 135 violations after the tenth iteration at x = 4 to 8 um, y = 30 to 40 um). At placement its cells cover half of that area, but the hold buffers of the link's input paths (413 BUFx2 in one 10 by 10 um square) bring it to 81%. A placement that capped the density there at 50% by a partial blockage failed legalization (768 cells) and was not analysed further. Filler, GDS, extracted timing after the ECO and the whole sign-off run in both modes (`make signoff`) are still to be recorded, so there is no `signoff/pending` list and no `runs/signoff.csv` yet.
+- The ECO stage (`make eco`): setup and hold repair on the extracted parasitics, legalization of the new and resized cells only, an incremental global route and detailed routing. On OpenROAD-flow-scripts' gcd example it took hold from -11.6 to +11.9 ps and routed clean. On route-7 it resized 42 cells and added one buffer and 22 hold buffers (its estimate: setup +0.2 ps, hold +3.1 ps), but its detailed route stopped three times on scan-enable pins without access points (DRT-1231) on nets that it had not touched, and after the third restart it stalled at about 1,600 violations. It is kept out of the chain to the GDS until it routes clean.
+- The west end of the band, beside the metadata macro, was the last place to route clean (128 of 135 violations after the tenth iteration at x = 4 to 8 um, y = 30 to 40 um). At placement its cells cover half of that area, but the hold buffers of the link's input paths (413 BUFx2 in one 10 by 10 um square) bring it to 81%. A placement that capped the density there at 50% by a partial blockage failed legalization (768 cells) and was not analysed further. The router's one remaining violation is an M2 clock wire too close to the notch's obstruction.
+- Setup lost 59 ps between global route and extraction (+14.6 to -44.4 ps); the cause has not been analysed.
 - The plan puts clock wires on M5 to M7 with double width and spacing. The flow keeps the rule on the trunks above the clock gates only (62 nets in route-7) and lets clock nets use M4 to M7, for the reasons in the specification (section Clock tree). Route-6 routed globally with these settings; the plan's rule was not tried again on the new power grid.
-- Clock insertion is 394 ps on average and up to 419 ps against the plan's 300 ps (route-7), and the registers' skew is 41.1 ps at SS and 43.8 ps at FF, over the 40 ps limit (route-6 had 38.8 and 29.0 ps). The project's clock check fails on both. The late clock also sets the size of the input paths' hold repair. Port-register skew against the 30 ps that the port budgets allow has not been measured since the RwD gate was split.
+- Clock insertion is 396 ps on average and up to 436 ps against the plan's 300 ps on the final database, and the registers' skew is 64.9 ps at SS and 46.3 ps at FF against 40 ps (route-7, extracted; route-6 had 38.8 and 29.0 ps estimated from placement). The project's clock check fails on both. The late clock also sets the size of the input paths' hold repair. Port-register skew against the 30 ps that the port budgets allow has not been measured since the RwD gate was split.
 - The reduced revision: at the placer's target density of 0.60 it missed setup by 317.1 ps at placement, because the placer raised the target to the uniform density of 0.63 and had no room left to pull paths together. At 0.68 it places at +42.2 ps, and its tree and repair end at +14.3 ps and +10.0 ps, but its global route after the tree left 4,804 overflow, almost all of it within 20 um of the west edge and below y = 60 um, where the link's buses, the metadata macro's pins and the input hold buffers meet (`runs/route-7.rst`). The floorplan of the west end of the band needs more room in both revisions.
 - Mutant survivors: three. Number 8 inverts a clock gate's test enable on one data lane of the DRS port, which changes `s2m_drs_data` only while `s2m_drs_valid` is low; the interface specification gives no rule for the data while valid is low, so the bench cannot fail it. Number 14 inverts a constant bit in the reset write of the snoop slots' state, and number 100 (control) holds that write's reset at 1. The core-reset test now fills all 16 snoop slots in four phases before the reset and checks STATUS, BISnp, `dir_cmp` and stale BIRsps after it; both mutants still survive, and a bench built against the mutated design gave the same port outputs as the design in every trial made (30 seeds, three start states, reset pulses of one to three edges, in `func` and `test_mode`). Whether another path clears the slots in reset has not been shown from the RTL.
 - The interface specification leaves some bounds unstated (priority between NDR sources, how often an entry can be passed by other lines, BISnp delay under load, allocation to `mc_req_valid` for a released Req); the bench applies its own stated assumptions there.
 - A floorplan choice is to be kept only when its gain exceeds the spread of three perturbed runs (*Revisiting Inherent Noise Floors for Interconnect Prediction*, sections 3 and 5). Two perturbed runs and a control finished at placement (`runs/noise.rst`); the netlist shuffle reached the database unchanged, since OpenROAD orders instances by name, and the rename run was stopped unfinished, so the spread rests on fewer perturbations than the rule asks and on placement only. A repeat on identical input moved 78 instances in legalization, so runs are not exactly repeatable even at one thread count.
-- Gate-level simulation, equivalence, power and IR drop of the final netlist: not run. `signoff run --only size,structure,crossings,equiv,gatesim` passed on route-5's shift-repaired database in place of a final one (equivalence compared with `scan_en` at 0; the bench passed on both netlists from every start).
+- The whole sign-off run of route-7 (`runs/route-7.rst`, `runs/route-7/signoff.txt`): the misses are setup and hold, slew at all three corners (138 pins at SS), IR drop (VDD 3.04% at the east edge, VSS 23.5% at the west edge, the latter not analysed), DRC at the first core M5 strap pair (M6.W.2, V1.S.3, V7.M7.EN.1, and M6.W.3 elsewhere) and the router's marker, each with its figure in `signoff/pending`. The IR and DRC misses follow from moving the core straps 9 um in from the side edges (8b1e330), which cleared the pins' escape for routing. At this commit the run had not yet finished its exceptions, RTL, mutant, goal, fault, level and record checks, so `runs/signoff.csv` is not written and those checks' results are not recorded.
 
 ## Building and testing
 
