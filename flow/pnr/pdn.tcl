@@ -40,9 +40,10 @@ foreach inst [$block getInsts] {
 
 # core grid
 # M6 runs parallel to M8, so M6 joins the grid only through M5, and the M5 to M8 via
-# stacks must not land on an M6 strap of the other net. The M6 pairs therefore sit
-# in the gaps between M8 pairs, and they start above the macro rows, since over a
-# macro body M6 is the only free west-east layer. The first and last M5 straps stand
+# stacks must not land on an M6 strap of the other net. One M6 pair sits in the middle
+# of each gap between M8 pairs, and they start above the macro rows, since over a
+# macro body M6 is the only free west-east layer. At half the mesh pitch every other
+# M6 pair lay under an M8 strap, and pdngen dropped all VSS stacks above the band. The first and last M5 straps stand
 # about 9 um in from the side edges. The link's and the DRAM controller's pins fill
 # those edges at up to 14 a micron, and a strap 4 um in put the M2 to M4 pads of its
 # rail stacks across their escape wires, where detailed routing of route-6 stalled.
@@ -51,13 +52,13 @@ set m5_first 9.4
 set m5_count [expr {int(floor(($die_x1 - 9.0 - $m5_first) / 5.4)) + 1}]
 set mesh_pitch 10.8
 set m8_first 3.08
-set m6_phase [expr {$m8_first + 2 * 1.6 + 0.8 + 0.3}]
+set m6_phase [expr {$m8_first - 0.8 + 4.0 + (10.8 - 4.0) / 2 - 0.192}]
 set m6_first [expr {$m6_phase + $mesh_pitch * ceil(($band_top + 0.5 - $m6_phase) / $mesh_pitch)}]
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 \
   -offset [format %.3f [expr {$m5_first - $core_x}]] -number_of_straps $m5_count
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 \
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $mesh_pitch \
   -offset [format %.3f [expr {$m6_first - $core_y}]]
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch $mesh_pitch \
   -offset [strap_offset $m8_first $mesh_pitch $core_y]
@@ -66,7 +67,9 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch $mesh_pitch \
 
 add_pdn_connect -grid core -layers {M1 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# A stack as tall as the M8 strap leaves a 1.54 um M6 pad across the layer's direction,
+# and M6 may be at most 640 nm tall (M6.W.2).
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macro grid
