@@ -82,6 +82,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops and the chains are stitched after placement"
 
+[[retimed]]
+registers = ["u_snoop.lookup_slot_q", "u_ingress.req_skid_count", "u_ingress.rwd_skid_count", "u_media.queue_count[1]"]
+reason = "synthesis recodes the snoop lookup slot one-hot, with a binary copy for the ingress, since its fsm_encoding attribute stands on an alias of the output port that the flow's canonicalization removes; each skid count equals the other channel's input_ahead[1:0], and queue_count[1] equals queue_valid[1], in next state and reset, and opt_merge keeps one register of each pair"
+
 [[coverage.exclude]]
 module = "trk_snoop"
 text = ["if (looked_up) begin"]
