@@ -75,7 +75,8 @@ $(eval $(call stamp,shift,$(out)/cts_repair.sha $(common) $(flow)/fence.tcl $(fl
 $(eval $(call stamp,route_global,$(out)/shift.sha $(common) $(flow)/fence.tcl $(flow)/route_global.tcl $(SDC)))
 $(eval $(call stamp,route_detail,$(out)/route_global.sha $(flow)/route_detail.tcl))
 $(eval $(call stamp,route_extract,$(out)/route_detail.sha $(common) $(flow)/route_extract.tcl $(SDC)))
-$(eval $(call stamp,route_eco,$(out)/route_extract.sha $(common) $(flow)/fence.tcl $(flow)/route_eco.tcl $(SDC)))
+$(eval $(call stamp,route_eco,$(out)/route_extract.sha $(common) $(flow)/fence.tcl $(flow)/clock_split.tcl $(flow)/route_eco.tcl $(SDC)))
+$(eval $(call stamp,route_eco_detail,$(out)/route_eco.sha $(flow)/route_eco_detail.tcl))
 $(eval $(call stamp,finish,$(out)/route_detail.sha $(common) $(flow)/finish.tcl $(SDC)))
 
 $(out)/2_1_floorplan.odb: $(out)/floorplan.sha
@@ -111,10 +112,19 @@ $(out)/5_2_route.odb: $(out)/route_detail.sha $(out)/5_1_grt.odb
 $(out)/5_2_route.spef: $(out)/route_extract.sha $(out)/5_2_route.odb
 	$(call run,route_extract)
 
-# The ECO stays out of the chain to the GDS until it routes clean: on route-7 its
-# detailed route stopped three times on pins without access points and then stalled.
-$(out)/5_3_eco.odb: $(out)/route_eco.sha $(out)/5_2_route.spef
+# The ECO stays out of the chain to the GDS until it routes clean.
+$(out)/5_3_eco_grt.odb: $(out)/route_eco.sha $(out)/5_2_route.spef
 	$(call run,route_eco)
+
+# Each attempt at the ECO's detailed route is a session of its own. Exit code 3 means
+# that pins lost their access points and their nets were listed for the next attempt.
+$(out)/5_3_eco.odb: $(out)/route_eco_detail.sha $(out)/5_3_eco_grt.odb
+	@for attempt in 1 2 3 4; do \
+	  $(openroad) $(flow)/route_eco_detail.tcl 2>&1 | tee $(out)/route_eco_detail_$$attempt.log; \
+	  status=$${PIPESTATUS[0]}; \
+	  if [ $$status -ne 3 ]; then exit $$status; fi; \
+	done; \
+	echo "the ECO's pins still lack access points after four attempts"; exit 1
 
 $(out)/6_final.odb: $(out)/finish.sha $(out)/5_2_route.odb
 	$(call run,finish)

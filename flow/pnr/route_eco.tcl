@@ -1,11 +1,13 @@
 set start [clock seconds]
 set out $::env(OUT_DIR)
+file delete -force $out/route_eco_nets.txt
 read_db $out/5_2_route.odb
 source $::env(FLOW_DIR)/libraries.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $::env(FLOW_DIR)/parasitics.tcl
 source $::env(FLOW_DIR)/fence.tcl
+source $::env(FLOW_DIR)/clock_split.tcl
 set block [ord::get_db_block]
 
 # extracted timing of the routed database
@@ -22,24 +24,48 @@ puts $file [format "routed, extracted: setup %.1f ps, hold %.1f ps" $setup $hold
 close $file
 
 # Hold keeps 3 ps against the difference between this extraction and sign-off's.
-# Setup is repaired only where it is negative.
-if {$setup >= 0 && $hold >= 3} {
+# Setup is repaired only where it is negative. Clock nets are split where their
+# sinks see more than 58 ps at SS; the specification's clock slew limit of 60 ps
+# holds at TT, where the same nets are 5 to 20% faster.
+set clock_slew 0.0
+foreach pin [all_registers -clock_pins] {
+  set clock_slew [expr {max($clock_slew, [get_property $pin slew_max])}]
+}
+puts [format "worst clock slew at a register: %.1f ps" $clock_slew]
+if {$setup >= 0 && $hold >= 3 && $clock_slew <= 58.0} {
   puts "no ECO needed"
-  write_db $out/5_3_eco.odb
+  write_db $out/5_3_eco_grt.odb
   puts "route eco: [expr {[clock seconds] - $start}] s"
   exit
 }
 
-# cells as routed
+# cells and connections as routed
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set before_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set before_nets [$net getName] [net_pins $net]
+  }
 }
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M3 0.20
 set_global_routing_layer_adjustment M4-M7 0.10
 global_route -start_incremental
+
+set split [split_slow_clock_nets 58.0 clkbuf_eco]
+puts "clock nets split: $split"
+repair_design
 
 # Only sizing and new buffers are allowed, so that every changed net has a new or
 # resized cell on it. Buffer removal, cloning and pin swaps would change the loads
@@ -91,42 +117,38 @@ foreach inst [$block getInsts] {
     incr rerouted
   }
 }
+# and every net whose pins changed, such as a split clock net
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] == "NULL"} {
+    continue
+  }
+  if {![dict exists $before_nets [$net getName]] || [dict get $before_nets [$net getName]] != [net_pins $net]} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
 puts "ECO: $changed cells new or resized, wires of $rerouted nets destroyed"
+set file [open $report a]
+puts $file [format "after repair, new wires estimated: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+puts $file "clock nets split: $split; cells new or resized: $changed; nets to route again: $rerouted"
+close $file
 
 global_route -end_incremental -congestion_report_file $out/route_eco_congestion.rpt
 
-# The router can stop on a pin without an access point (DRT-1231) on a net that the
-# ECO did not touch, as it did on two scan-enable pins in route-7. That net's wires
-# are destroyed too and the route is run again.
-for {set attempt 1} {1} {incr attempt} {
-  set log $out/route_eco_detail_$attempt.log
-  if {![catch {tee -file $log "detailed_route -output_drc $out/route_eco_drc.rpt -verbose 1"} message]} {
-    break
+# every net without wires needs a guide for the detailed route in the next session
+set unguided 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] != "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
   }
-  set file [open $log]
-  set text [read $file]
-  close $file
-  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text]
-  if {$attempt == 3 || $pins == {}} {
-    error "detailed route of the ECO failed: $message"
-  }
-  foreach {line pin} $pins {
-    set split [string last / $pin]
-    set inst_name [string range $pin 0 [expr {$split - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst == "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst == "NULL"} {
-      error "no instance $inst_name for pin $pin"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    puts "pin $pin without access: wires of [$net getName] destroyed"
-    if {[$net getWire] != "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+  if {[llength [$net getGuides]] == 0} {
+    puts "no guide: [$net getName]"
+    incr unguided
   }
 }
+if {$unguided > 0} {
+  error "$unguided nets without wires have no guide"
+}
 
-write_db $out/5_3_eco.odb
+write_db $out/5_3_eco_grt.odb
 puts "route eco: [expr {[clock seconds] - $start}] s"
