@@ -171,6 +171,24 @@ of the second). The ECO was stopped there, and the finish stage went back to
 the routed database, so the final database carries the routed timing and
 its one router violation. The ECO stays a stage of its own (``make eco``).
 
+The ECO was then split in two, so that each detailed route starts in a
+session of its own from the database written after the incremental global
+route. The first session also splits slow clock nets (a copy of the driving
+buffer takes the farther half of the loads, so the sinks keep their depth)
+and runs slew repair. On route-7 it split 70 clock nets, inserted 88
+buffers for slew, took setup from -44.4 to +1.0 ps (44 cells resized, one
+buffer) and hold from -24.8 ps after the splits to +3.1 ps (152 buffers),
+with new wires estimated by wire load. Legalization with the routed cells
+locked moved cells by at most 14.9 um, and 512 nets were to be routed
+again. The first detailed route stopped on the same two scan-enable pins as
+before (DRT-1231), although the flops' neighbours were unchanged. In the
+second, with those two nets' wires destroyed, the router no longer kept the
+routed wires as they were: its first iteration stood at 18,227 violations
+at 70% (the same-session route had 436 at 30%), so the ECO's route would
+take about as long as the full route. It was stopped after 47 minutes. An
+ECO after detailed routing therefore costs a full detailed route on this
+block, and timing has to be met before it instead.
+
 Final database and GDS
 ----------------------
 
@@ -186,16 +204,17 @@ stages, so finish and the stream were run from their commands in
 Sign-off
 --------
 
-The whole sign-off run (``signoff run signoff/trk.toml``, both modes, SS, TT
-and FF, at 8 parallel checks) judged the final database and GDS. Its checks'
-verdicts, as far as they had come when this record was written, are in
-``runs/route-7/signoff.txt`` and the worst paths of each mode in
-``runs/route-7/worst_paths.txt``. Every miss stands in ``signoff/pending``.
+The whole sign-off run (``signoff run signoff/trk.toml --record``, both
+modes, SS, TT and FF, at 8 parallel checks) judged the final database and
+GDS in 73 minutes and ended SIGNOFF FAIL. Its printout is in
+``runs/route-7/signoff.txt``, its figures in ``runs/signoff.csv`` and the
+worst paths of each mode in ``runs/route-7/worst_paths.txt``. Every miss
+of the layout stands in ``signoff/pending``.
 
 Passed: lock, size, placement, grid, structure, design, bench, crossings,
-coverage, equivalence, LVS, parasitics, corners, power, macros,
-gate-level simulation of the final netlist, constraints (sdc) and
-constrained paths. The misses:
+coverage, equivalence, LVS, parasitics, corners, power, macros, mutants,
+exceptions, gate-level simulation of the final netlist, constraints (sdc),
+constrained paths and goals. The misses:
 
 =================  ==========================================================
 check              miss
@@ -207,14 +226,85 @@ ir                 VDD 3.04% at the east edge, VSS 23.5% at the west edge
 drc                M6.W.2 (146), V1.S.3 (102), V7.M7.EN.1 (27), M6.W.3 (2)
 routing            the router's one M2 spacing marker at the notch
 clocks             clock slew over 60 ps at TT on 134 of 14,463 clock pins
+rtl                7,594 of 14,401 registers' next states not proved against
+                   the RTL, 58 RTL and 69 netlist registers without a partner
 =================  ==========================================================
 
 Sign-off's timing equals the flow's own extraction to the picosecond, so the
-flow's figures can be trusted for the ECO. The IR drop and most DRC
-markers sit at the side edges, where the core grid's M5 straps now stop
-about 9 um in: the east edge's cells are fed over 9 um of M1 rail, and the
-first strap pair at x = 9.34 um carries the V1, M6 and V7 markers. The VSS
-figure is far beyond what a 9 um rail explains and has not been analysed.
+flow's figures can be trusted for the ECO.
+
+Causes of the misses
+--------------------
+
+**Setup.** The worst path was timed once more on the routed database with
+wires estimated from placement, as the stages before routing see them, and
+compared with sign-off's extracted report:
+
+==============================  ================  =========
+figure                          estimated wires   extracted
+==============================  ================  =========
+launch clock at the CLK pin     418.3 ps          423.7 ps
+capture clock, less one period  364.4 ps          360.6 ps
+CLK pin to D                    1,068.2 ps        1,174.7 ps
+slack                           +76.9 ps          -44.4 ps
+==============================  ================  =========
+
+The clock tree is estimated well, and the loss sits in the data path's wires:
+the estimate, from Steiner trees with one signal RC per micron, comes out
+107 ps short on this path. Whether the routed wires are longer or carry more
+RC per micron has not been measured. Repair before routing does not see the
+loss, so its margin has to cover it.
+
+**VSS drop.** Of the VSS nodes, 194,665 read over 30 mV, and they cover the
+whole core above the macro band west of the notch, not the west edge alone.
+The grid there has no VSS via from M5 to M8 at all (VDD has 180): the core
+M6 pairs stood at half the mesh pitch, so every other pair lay under an M8
+strap, and the VDD M6 strap under each VSS M8 strap kept pdngen from placing
+the VSS stacks. The upper half of the core reached the VSS mesh only down the
+M5 straps into the band. The grid script now puts one M6 pair in the middle
+of each gap between M8 pairs (f4295b9). On route-7's floorplan it then has
+180 VSS stacks above the band.
+
+**DRC.** The deck runs on 73 of the die's 361 windows of 10 um, so its counts
+are samples. M6.W.2 allows M6 at most 640 nm tall across the layer's
+direction. Every full-height stack from a core M5 strap to an M8 strap (456
+of them) left a 1.54 um M6 enclosure in its V5 and V6 arrays, and the two
+M6.W.3 shapes (0.678 um) stand where a core strap meets the macro grid. The
+same stacks put their 21-row V7 arrays against the ends of the M7 enclosure
+(V7.M7.EN.1). The core stacks are now capped at four rows, as the macro
+grid's were: every M6 enclosure is 288 nm tall, and the M7 of the V6 array
+reaches 11 nm past both ends of the V7 array. V1.S.3, a corner spacing
+between a strap's V1 and a signal via, is not analysed yet. The enclosures
+are part of the vias, so trimming the separate M6 pads of the routed
+database would not clear them; route-7 keeps these markers.
+
+**East-edge VDD drop.** The largest VDD drop per region is 11.6 mV inside the
+straps, 13.1 mV west of the first strap and 21.3 mV east of the last, at
+(184.6, 11.6) um, south-east of the write lane 7 macro. The east edge draws
+more current than the west over the same 9 um of rail; no fix has been tried.
+
+**Clock slew.** The 38 clock nets over 55 ps at TT are all second-level nets
+of gated subtrees, in the table's attribute gates and the response store's
+entry gates: one BUFx12 drives 6 to 19 registers spread over up to 66 by
+72 um. The same nets read 5 to 22% slower at SS than at TT.
+
+**RTL check.** Synthesis recoded ``u_snoop.lookup_slot_q`` one-hot (16
+flops named ``u_snoop.lookup_slot``, with a binary copy for the ingress),
+because the RTL's ``fsm_encoding = "none"`` attribute stands on an alias of
+the output port that the flow's canonicalization removes. It also merged
+each skid count with the other channel's ``input_ahead[1:0]``, and
+``queue_count[1]`` with ``queue_valid[1]``, which have the same next state
+and reset in the RTL. Sign-off cannot pair those registers, and every
+register that reads them then stays unproved. A random co-simulation of the
+RTL against the synthesis netlist (4 seeds of 20,000 cycles, with reset and
+traffic on every port, in a scratch Verilator bench that is not kept in
+the repository) found no difference on these registers or on any qualified
+output. The four RTL registers are listed under ``[[retimed]]``
+in ``signoff/trk.toml``; ``signoff run --only rtl`` on the same final
+database then passed, with 7,764 of 47,082 compare points resting on its
+64 random runs of 20,000 cycles (``runs/route-7/rtl.txt``). In those runs
+535 registers behind the listed ones never changed, among them the top bits
+of ``drop_count`` and ``specrd_count``, so the check says little about them.
 
 The project's own checks on the final outputs: the scan flush of all 16
 chains, the four-state reset simulation, the Vt mix (SLVT 6.1% of cells)
