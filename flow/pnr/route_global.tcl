@@ -7,6 +7,30 @@ read_sdc $::env(SDC)
 source $::env(FLOW_DIR)/parasitics.tcl
 source $::env(FLOW_DIR)/fence.tcl
 
+# wire capacitance of the global-route estimate
+# Route-7's extracted parasitics held 217.07 pF over 1,085,396 um of signal and
+# clock wire, 0.200 fF/um, where the platform's per-layer capacitances weighted
+# by route-7's wire length on each layer give 0.1725 fF/um: the estimate the
+# repair below works from was 16% light, and route-7's setup slack went from
+# positive at global route to -44.4 ps at SS after extraction, mostly in the
+# data-path delay. The repair at this stage therefore sees M2 to M7 at 1.16 times
+# the platform's capacitance per unit length; resistance stays as the platform
+# gives it. The platform's values are read from its file, not restated here.
+set wire_c_scale 1.16
+set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
+set scaled_layers 0
+foreach line [split [read $rc_file] "\n"] {
+  if {[regexp {^\s*set_layer_rc\s+-layer\s+(M[2-7])\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)\s*$} $line -> layer r c]} {
+    set_layer_rc -layer $layer -resistance $r -capacitance [expr {$c * $wire_c_scale}]
+    incr scaled_layers
+  }
+}
+close $rc_file
+if {$scaled_layers != 6} {
+  error "expected the platform's M2 to M7 capacitances in setRC.tcl, found $scaled_layers layers"
+}
+puts "global-route estimate: M2 to M7 capacitance scaled by $wire_c_scale"
+
 # test-input fan-out
 # repair_design passes over nets under case analysis, so the scan enable and the
 # test mode reached all their loads from one buffer each. Their case analysis is
