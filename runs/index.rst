@@ -164,6 +164,15 @@ is an estimate too.
      - 0 after 16 rounds after the tree
      - 1 router marker; DRC deck 277 markers of 4 rules, at the first core M5 strap
      - 11,675 um2 cells, 59.80%
+   * - route-8 base
+     - RTL 88f8cf5; one core M6 pair in each M8 gap, core stacks of four rows, global-route repair on wires at 1.16 times the platform's capacitance; 8 threads
+     - GDS and the whole sign-off run
+     - +6.4 (sign-off, extracted; +5.2 at global route)
+     - 0
+     - -18.2 (sign-off, FF, both modes)
+     - 0 after the tree
+     - 0 router markers; DRC deck 95 markers of V1.S.3
+     - 11,691 um2 cells
    * - route-7 reduced
      - the scan netlist of route-7 in the reduced outline, target density 0.68; 4 threads
      - global route after the tree
@@ -186,5 +195,6 @@ route-4 and route-5, and the cause of route-5's overflow), ``noise.rst``
 short via stacks, detailed routing stalled at the west edge, and the reduced
 revision at placement) and ``route-7.rst`` (the first routed database, its
 whole sign-off run, the ECO stage, and the reduced revision's density and
-congestion), with
+congestion) and ``route-8.rst`` (the grid fix and the wire estimate at
+global route, routed clean, and its whole sign-off run), with
 excerpts in the folders of the same names.

@@ -6,7 +6,7 @@
 
 The picture shows the base revision of run place-3: the two staggered rows of data macros above the south strip, the metadata macro at the west end of the band, the CAM fence in the north-west, the notch (hatched red), the supply straps and the pins.
 
-**The design is not signed off.** Run route-7 took the base revision through detailed routing, filler and the GDS, and the whole sign-off run of that GDS in both modes ended SIGNOFF FAIL (`runs/route-7/signoff.txt`, figures in `runs/signoff.csv`). It passes function, logic, LVS, power, placement and the other checks that do not judge timing or the drawn grid, and misses setup and hold (by 44.4 and 1.5 ps), slew, clock slew at TT, IR drop, four DRC rules, the router's one marker and the RTL check. The RTL check failed because synthesis recoded one register one-hot and merged three register pairs that are equal in the RTL, and it passes with those four registers listed as moved by synthesis. The VSS drop (23.5%) and three of the DRC rules come from the core grid, which had no VSS stack from M5 to M8 above the macro band and full-height stacks with 1.54 um M6 enclosures. The grid script is fixed (f4295b9), and run route-8 is being built from it. Every miss is listed in `signoff/pending`, and the project's own clock check fails on insertion and skew. The ECO stage, run after detailed routing, reroutes nearly the whole block on this design, so timing has to be met before detailed routing. The reduced revision places at +42.2 ps with a higher target density, but its global route after the clock tree overflowed at the west end of the band. The RTL is frozen at commit 88f8cf5.
+**The design is not signed off.** Run route-8 (bb599de) took the base revision from synthesis through detailed routing, with no router violation, to filler and the GDS, and the whole sign-off run of that GDS in both modes ended SIGNOFF FAIL with 22 checks passed (`runs/route-8/signoff.txt`, figures in `runs/signoff.csv`, record `runs/route-8.rst`). Setup is met at +6.4 ps, the routing and RTL checks pass, and the grid fix cleared three of route-7's four DRC rules and took the VSS drop from 23.5% to 4.26%. It misses hold by 18.2 ps at FF (18 endpoints), slew on 60 pins at SS, clock slew at TT on 151 pins, IR drop (VDD 3.96%, VSS 4.26%, both at the east edge) and one DRC rule (V1.S.3, 95 pairs). Every miss is listed in `signoff/pending`. The project's own checks were not run on route-8's database; on route-7's, the clock check failed on insertion and skew. A grid with M2 rails over the M1 rails halved the drop in an analysis at placement and is not yet routed. The ECO stage, run after detailed routing, reroutes nearly the whole block on this design, so timing has to be met before detailed routing. The reduced revision places at +42.2 ps with a higher target density, but its global route after the clock tree overflowed at the west end of the band. The RTL is frozen at commit 88f8cf5.
 
 ## Targets and results
 
@@ -14,8 +14,8 @@ Figures are from the commit that last changed this file and the runs named; run 
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 1.25 ns, slack >= 0 | -44.4 ps, TNS -661 ps on 35 endpoints (sign-off, extracted); +14.6 ps after repair at global route; +14.0 ps after the clock tree (wires estimated from placement); +21.9 ps at placement | route-7 |
-| hold at FF | slack >= 0 | -1.5 ps on 5 endpoints in func and shift (sign-off, extracted); +2.7 ps after repair at global route, with 6,665 hold buffers at the tree and 164 more at global route | route-7 |
+| core clock, setup at SS with OCV | 1.25 ns, slack >= 0 | +6.4 ps (sign-off, extracted); +5.2 ps after repair at global route on wires at 1.16 times the platform capacitance; +63.1 ps at placement | route-8 |
+| hold at FF | slack >= 0 | -18.2 ps on 18 endpoints in func and 17 in shift, -9.3 ps at TT and -0.2 ps at SS on one (sign-off, extracted); +5.0 ps after repair at global route | route-8 |
 | accepted messages, both channels offered | >= 990 per 1,000 | 1000 (mean media latency 0.75 N), 999 (latency N - 1) | bench, test=workload and test=full_rate |
 | DRS lines, reads only | >= 990 per 1,000 | 997 (0.75 N), 1000 (N - 1) | same |
 | request to `mc_req_valid` | <= 6 cycles | 5 | bench, all runs |
@@ -26,9 +26,9 @@ Figures are from the commit that last changed this file and the runs named; run 
 | utilization, reduced | 55% | 54.87% with a 7.56 um strip (computed, not placed) | floorplan of RTL 88f8cf5 |
 | SLVT share | <= 35% of cells | 6.1% of all cells, 8.5% of logic cells | route-7, final database |
 | clock insertion and skew at SS | <= 300 ps, <= 40 ps | registers 370.9 to 435.8 ps (mean 396.4), skew 64.9 ps (FF 46.3 ps); the register files, clocked early on purpose, 340.4 to 366.7 ps (the project's clock check on the final database with its SPEF, derates removed) | route-7 |
-| signal layers | M1 to M7, supplies M8 and M9 | signals M2 to M7, clock nets M4 to M7; global-route overflow 0 after the clock tree; detailed routing ended with 1 violation after 55 iterations, which sign-off's routing check also finds | route-7 |
+| signal layers | M1 to M7, supplies M8 and M9 | signals M2 to M7, clock nets M4 to M7; global-route overflow 0 after the clock tree; detailed routing ended with no violation after 27 iterations, and sign-off's routing check passes | route-8 |
 | horizontal use at band cuts | < 80% per layer | M2 44.0%, M4 58.1%, M6 49.7% | route-6 |
-| static IR drop | <= 2.5% per rail | VDD 3.04% (east edge), VSS 23.5% (no VSS stack to M8 above the band; grid fixed for route-8) (sign-off) | route-7 |
+| static IR drop | <= 2.5% per rail | VDD 3.96%, VSS 4.26%, both at the east edge east of the last core M5 strap (sign-off) | route-8 |
 | coverage | 90% of lines and branches | 100%, 100% | `make mutants` at 88f8cf5 |
 | mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30), 95% (19 of 20) | `make mutants` at 8b130a9 |
 
@@ -52,14 +52,14 @@ Figures are from the commit that last changed this file and the runs named; run 
 
 - The ECO stage (`make eco`): slow clock nets split, slew, setup and hold repair on the extracted parasitics, legalization of the new and resized cells only and an incremental global route in one session, then the detailed route in sessions of its own, which list the nets of any pin that loses its access points (DRT-1231) and start again. On route-7 its repair reached setup +1.0 ps and hold +3.1 ps in its own estimate, with 70 clock nets split. Its detailed route stopped on the same two scan-enable pins in either form. In a session of its own, with those nets' wires destroyed, the router reworked nearly the whole routed database (18,227 violations at 70% of its first iteration, against 436 in the same session), so it would take as long as the full route; it was stopped. Within the session of the first detailed route it stalled at about 1,600 violations. The ECO is kept out of the chain to the GDS.
 - The west end of the band, beside the metadata macro, was the last place to route clean (128 of 135 violations after the tenth iteration at x = 4 to 8 um, y = 30 to 40 um). At placement its cells cover half of that area, but the hold buffers of the link's input paths (413 BUFx2 in one 10 by 10 um square) bring it to 81%. A placement that capped the density there at 50% by a partial blockage failed legalization (768 cells) and was not analysed further. The router's one remaining violation is an M2 clock wire too close to the notch's obstruction.
-- Setup lost 59 ps between global route and extraction (+14.6 to -44.4 ps). On the worst path, with wires estimated from placement on the routed database, the launch and capture clocks arrive within 6 ps of their extracted times, while the data path from clock pin to D is 107 ps shorter than extracted (`runs/route-7.rst`). The wire model has not been corrected yet.
+- Setup lost 59 ps between global route and extraction in route-7 (+14.6 to -44.4 ps), mostly in the data path's wire delay. Route-8 repaired at global route on wires 1.16 times heavier, the ratio that route-7's extraction measured, and kept +6.4 ps after extraction. Hold lost 23 ps on the same step (+5.0 to -18.2 ps), which is not analysed yet.
 - The plan puts clock wires on M5 to M7 with double width and spacing. The flow keeps the rule on the trunks above the clock gates only (62 nets in route-7) and lets clock nets use M4 to M7, for the reasons in the specification (section Clock tree). Route-6 routed globally with these settings; the plan's rule was not tried again on the new power grid.
 - Clock insertion is 396 ps on average and up to 436 ps against the plan's 300 ps on the final database, and the registers' skew is 64.9 ps at SS and 46.3 ps at FF against 40 ps (route-7, extracted; route-6 had 38.8 and 29.0 ps estimated from placement). The project's clock check fails on both. The late clock also sets the size of the input paths' hold repair. Port-register skew against the 30 ps that the port budgets allow has not been measured since the RwD gate was split.
 - The reduced revision: at the placer's target density of 0.60 it missed setup by 317.1 ps at placement, because the placer raised the target to the uniform density of 0.63 and had no room left to pull paths together. At 0.68 it places at +42.2 ps, and its tree and repair end at +14.3 ps and +10.0 ps, but its global route after the tree left 4,804 overflow, almost all of it within 20 um of the west edge and below y = 60 um, where the link's buses, the metadata macro's pins and the input hold buffers meet (`runs/route-7.rst`). The floorplan of the west end of the band needs more room in both revisions.
 - Mutant survivors: three. Number 8 inverts a clock gate's test enable on one data lane of the DRS port, which changes `s2m_drs_data` only while `s2m_drs_valid` is low; the interface specification gives no rule for the data while valid is low, so the bench cannot fail it. Number 14 inverts a constant bit in the reset write of the snoop slots' state, and number 100 (control) holds that write's reset at 1. The core-reset test now fills all 16 snoop slots in four phases before the reset and checks STATUS, BISnp, `dir_cmp` and stale BIRsps after it; both mutants still survive, and a bench built against the mutated design gave the same port outputs as the design in every trial made (30 seeds, three start states, reset pulses of one to three edges, in `func` and `test_mode`). Whether another path clears the slots in reset has not been shown from the RTL.
 - The interface specification leaves some bounds unstated (priority between NDR sources, how often an entry can be passed by other lines, BISnp delay under load, allocation to `mc_req_valid` for a released Req); the bench applies its own stated assumptions there.
 - A floorplan choice is to be kept only when its gain exceeds the spread of three perturbed runs (*Revisiting Inherent Noise Floors for Interconnect Prediction*, sections 3 and 5). Two perturbed runs and a control finished at placement (`runs/noise.rst`); the netlist shuffle reached the database unchanged, since OpenROAD orders instances by name, and the rename run was stopped unfinished, so the spread rests on fewer perturbations than the rule asks and on placement only. A repeat on identical input moved 78 instances in legalization, so runs are not exactly repeatable even at one thread count.
-- The misses of route-7's sign-off run, each in `signoff/pending`: setup and hold, slew at all three corners (138 pins at SS), clock slew at TT (134 pins, the second level of gated subtrees whose registers lie up to 70 um apart), IR drop (VDD 3.04% east of the last core strap, VSS 23.5% above the band), DRC (M6.W.2, M6.W.3 and V7.M7.EN.1 from the full-height core stacks, V1.S.3 at strap vias beside signal vias, not analysed) and the router's marker. The grid fix is in place for route-8 and not yet judged by sign-off.
+- The misses of route-8's sign-off run, each in `signoff/pending`: hold (-18.2 ps at FF), slew (60 pins at SS, 21 at FF), clock slew at TT (151 pins, the second level of gated subtrees whose registers lie up to 70 um apart), IR drop (VDD 3.96%, VSS 4.26% at the east edge, where only the M1 rails carry the current; M2 rails halved it in an analysis at placement, not yet routed) and DRC V1.S.3 (95 pairs, strap vias beside signal vias, not analysed). The project's own checks have not been run on route-8's database.
 - The RTL check's proof is partial: 7,764 of 47,082 compare points rest on random runs, and 535 registers behind the four listed ones never changed in those runs. A full proof needs the merged registers removed from the RTL, which is frozen, and synthesis without its FSM recoding.
 
 ## Building and testing
