@@ -180,6 +180,17 @@ global_connect
 source $::env(FLOW_DIR)/clock_tracing.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+
+# slow leaf nets
+# Route-8 kept 151 clock pins over 60 ps at TT after routing, on nets below the clock
+# gates where one buffer drives registers spread over up to 70 um, and its tree had
+# 115 pins over 60 ps at SS on placement wires. Such nets are split before the
+# balancing, at 45 ps on placement wires, so that the balancing sees the faster leaves.
+source $::env(FLOW_DIR)/clock_split.tcl
+foreach pass {1 2} {
+  estimate_parasitics -placement
+  puts "clock nets split, pass $pass: [split_slow_clock_nets 45.0 clkbuf_split$pass]"
+}
 set delay_cell BUFx2_ASAP7_75t_L
 set delay_step 30.0
 set macro_offset 40.0

@@ -39,6 +39,10 @@ foreach inst [$block getInsts] {
 }
 
 # core grid
+# M2 rails double the rails' conductance. In route-8 the M1 rails alone carried the
+# current over the 9 um east of the last M5 strap, and the drop there reached 3.96%
+# on VDD and 4.26% on VSS; an analysis of route-8's placement with M2 rails added
+# halved both.
 # M6 runs parallel to M8, so M6 joins the grid only through M5, and the M5 to M8 via
 # stacks must not land on an M6 strap of the other net. One M6 pair sits in the middle
 # of each gap between M8 pairs, and they start above the macro rows, since over a
@@ -56,6 +60,7 @@ set m6_phase [expr {$m8_first - 0.8 + 4.0 + (10.8 - 4.0) / 2 - 0.192}]
 set m6_first [expr {$m6_phase + $mesh_pitch * ceil(($band_top + 0.5 - $m6_phase) / $mesh_pitch)}]
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 \
   -offset [format %.3f [expr {$m5_first - $core_x}]] -number_of_straps $m5_count
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $mesh_pitch \
@@ -65,7 +70,8 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch $mesh_pitch \
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch $mesh_pitch \
   -offset [strap_offset 3.08 $mesh_pitch $core_x]
 
-add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # A stack as tall as the M8 strap leaves a 1.54 um M6 pad across the layer's direction,
 # and M6 may be at most 640 nm tall (M6.W.2).
