@@ -28,7 +28,7 @@ checks_log = set -o pipefail; mkdir -p $(checks_out); $(1) 2>&1 | tee $(checks_o
 
 .PHONY: own-checks own-checks-cases check-scan-shift check-reset-sim check-vt-mix check-utilization \
   check-clock-tree check-latency case-scan-shift case-reset-sim case-vt-mix case-utilization \
-  case-clock-tree case-latency
+  case-clock-tree case-latency check-pins case-pins
 
 own-checks: check-scan-shift check-reset-sim check-vt-mix check-utilization check-clock-tree check-latency
 
@@ -69,7 +69,7 @@ define expect_failure
 	@grep -E '$(3)' $(cases_out)/$(1).log
 endef
 
-own-checks-cases: case-scan-shift case-reset-sim case-vt-mix case-utilization case-clock-tree case-latency
+own-checks-cases: case-scan-shift case-reset-sim case-vt-mix case-utilization case-clock-tree case-latency case-pins
 
 case-scan-shift:
 	python3 $(checks_root)/tests/cases/netlist_faults.py scan_stuck $(CASE_NETLIST) $(cases_out)/scan_stuck.v
@@ -102,3 +102,18 @@ case-clock-tree:
 case-latency:
 	$(call expect_failure,latency,python3 $(checks_root)/scripts/check_latency.py \
 	  $(checks_root)/tests/cases/latency_bad.log,7 cycles.*FAIL)
+
+# pins of the reduced revision against the base
+BASE_ODB ?= $(checks_root)/build/pnr/base/6_final.odb
+REDUCED_ODB ?= $(checks_root)/build/pnr/reduced/6_final.odb
+
+check-pins:
+	$(call checks_log,python3 $(checks_root)/scripts/check_pins.py $(BASE_ODB) $(REDUCED_ODB) \
+	  --out $(checks_root)/build/checks/pins,pins)
+
+case-pins:
+	@mkdir -p $(cases_out)/pins
+	python3 $(checks_root)/scripts/check_pins.py $(BASE_ODB) $(BASE_ODB) --out $(cases_out)/pins > $(cases_out)/pins_same.log
+	python3 $(checks_root)/tests/cases/pin_moved.py $(cases_out)/pins/base.pins $(cases_out)/pins/moved.pins
+	$(call expect_failure,pins,python3 $(checks_root)/scripts/check_pins.py $(cases_out)/pins/base.pins \
+	  $(cases_out)/pins/moved.pins --out $(cases_out)/pins,west pin .* moved)
