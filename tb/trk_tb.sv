@@ -2948,6 +2948,7 @@ module trk_tb;
     end
     set_credit_limits(64, 64, 16);
     snoops_across_reset();
+    one_edge_reset_at_snoop_wake();
   endtask
 
   // STATUS fields, -1 where any value is accepted
@@ -3164,6 +3165,94 @@ module trk_tb;
                      dir_cmp_total - cmp_at_reset, after.size()));
     check_error_register("directory requests after the core reset");
     clear_error_register();
+  endtask
+
+  // in test_mode a core reset may cover a single clk edge. Every snoop slot waits for one write that sits
+  // in the RwD skid with no free row, and that edge is swept over the cycles around the DRS of the read
+  // whose completion frees a row, so that one pass resets the core as the write is allocated.
+  task automatic one_edge_reset_at_snoop_wake();
+    message first_read;
+    message last_read;
+    message write;
+    message m;
+    snoop_record s;
+    snoop_record waiting[$];
+    snoop_record fresh[$];
+    int accepted;
+    int release_cycle;
+    int start;
+    cycle_limit = cycle + 12000;
+    latency_min = 6;
+    latency_max = 6;
+
+    for (int offset = 1; offset <= 8; offset++) begin
+      // all rows but one taken
+      for (int i = 0; i < rows - 1; i++) begin
+        push_request(4'd2, wide_line(), m);
+        m.hold_completion = 1'b1;
+        if (i == 0) first_read = m;
+      end
+      wait_accepted(m);
+      wait_cycles(20);
+
+      // read and write in one cycle
+      push_request(4'd2, wide_line(), last_read);
+      last_read.hold_completion = 1'b1;
+      push_write(4'd1, wide_line(), write);
+      wait_accepted(last_read);
+      wait_accepted(write);
+      if (last_read.accept_cycle != write.accept_cycle)
+        fail($sformatf("read accepted in cycle %0d and write in cycle %0d, offered in one cycle with one row free",
+                       last_read.accept_cycle, write.accept_cycle));
+
+      // every snoop slot on the write
+      waiting.delete();
+      for (int i = 0; i < SNOOP_SLOTS; i++) begin
+        push_snoop(write.addr, s);
+        waiting.push_back(s);
+      end
+      start = cycle;
+      do begin
+        sync();
+        accepted = 0;
+        foreach (waiting[i]) accepted += waiting[i].accepted;
+      end while (accepted < SNOOP_SLOTS && cycle - start < 100);
+      if (accepted < SNOOP_SLOTS)
+        fail($sformatf("%0d of %0d directory requests taken with every snoop slot free", accepted, SNOOP_SLOTS));
+      expect_status(0, WRITE_SLOTS - 1, READ_SLOTS, SNOOP_SLOTS,
+                    "write waiting for a row with every snoop slot on its line");
+
+      // one reset edge after the completion
+      first_read.hold_completion = 1'b0;
+      start = cycle;
+      while (!first_read.completed && cycle - start < 100) sync();
+      if (!first_read.completed) fail("released completion not taken");
+      while (cycle < first_read.complete_cycle + offset) sync();
+      test_mode = 1'b1;
+      rst_n = 1'b0;
+      if (trace) $display("%0d rst_n asserted for one edge", cycle);
+      #(0.001);
+      check_core_idle("just after rst_n fell for one edge");
+      peer_reset();
+      note_core_reset();
+      release_core_reset(1, 0.05 + 0.004 * real'($urandom_range(100)), release_cycle);
+      wait_core_ready(release_cycle, "one-edge core reset");
+      test_mode = 1'b0;
+      expect_status(idle_free_entries, WRITE_SLOTS, READ_SLOTS, 0,
+                    $sformatf("after a one-edge core reset in cycle %0d after the completion", offset));
+
+      // every slot taken again
+      birsp_hold = 1'b1;
+      fresh.delete();
+      for (int i = 0; i < SNOOP_SLOTS; i++) begin
+        push_snoop(wide_line(), s);
+        fresh.push_back(s);
+      end
+      wait_snoops_sent(fresh, 100, $sformatf("directory requests after a one-edge core reset in cycle %0d", offset));
+      birsp_hold = 1'b0;
+      drain();
+    end
+    check_error_register("after the one-edge core resets");
   endtask
 
   // register-domain reset alone in mid-traffic, after odd and even numbers of register writes, the last round
