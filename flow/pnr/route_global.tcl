@@ -156,6 +156,22 @@ proc legalize_new_cells {} {
   check_placement -verbose
   global_connect
 }
+# An incremental route reroutes only the nets that the repair touched, and in the
+# first run with M2 rails it ended with congestion after the repair's 314 buffers
+# (GRT-0116). Each incremental route may end congested; a later full route then
+# clears it, and the stage fails only if that route overflows.
+set congested_increments {}
+proc end_incremental_route {tag} {
+  global out congested_increments
+  set report $out/route_congestion_$tag.rpt
+  file delete -force $report
+  tee -file $out/route_global_$tag.rpt "global_route -end_incremental -allow_congestion -congestion_iterations 30 -congestion_report_file $report"
+  if {[file exists $report] && [file size $report] > 0} {
+    lappend congested_increments $tag
+    puts "incremental route $tag ended with congestion"
+  }
+}
+
 proc record_cells {} {
   array unset ::placed_master
   foreach inst [[ord::get_db_block] getInsts] {
@@ -173,7 +189,7 @@ if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 5} message]} 
   puts "hold repair stopped: $message"
 }
 legalize_new_cells
-tee -file $out/route_global_incremental.rpt "global_route -end_incremental -congestion_report_file $out/route_congestion_repair.rpt"
+end_incremental_route repair
 estimate_parasitics -global_routing
 
 # second hold pass
@@ -186,7 +202,7 @@ if {[sta::worst_slack -min] < 0} {
     puts "second hold pass stopped: $message"
   }
   legalize_new_cells
-  tee -file $out/route_global_incremental2.rpt "global_route -end_incremental -congestion_report_file $out/route_congestion_repair2.rpt"
+  end_incremental_route repair2
   estimate_parasitics -global_routing
 }
 # scan-input hold between leaves
@@ -241,11 +257,24 @@ foreach pass {1 2 3} {
   set added [buffer_scan_inputs 25.0 scan_hold$pass]
   puts "scan-input hold, pass $pass: $added buffers"
   legalize_new_cells
-  tee -file $out/route_global_scan$pass.rpt "global_route -end_incremental -congestion_report_file $out/route_congestion_scan$pass.rpt"
+  end_incremental_route scan$pass
   estimate_parasitics -global_routing
   if {$added == 0} {
     break
   }
+}
+
+# full route after a congested increment
+if {$congested_increments != {}} {
+  puts "congested increments: $congested_increments; routing every net again"
+  tee -file $out/route_global_final.rpt "global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $out/route_congestion_final.rpt -verbose"
+  set overflow [total_overflow $out/route_global_final.rpt]
+  puts "global-route overflow after the full route: $overflow"
+  if {$overflow > 0} {
+    write_db $out/5_1_grt_overflow.odb
+    error "global route after repair left $overflow overflow; see $out/route_congestion_final.rpt"
+  }
+  estimate_parasitics -global_routing
 }
 
 puts "at global route, after repair:"
