@@ -90,9 +90,11 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--shuffle", action="store_true", help="cells and internal wires in random order")
     parser.add_argument("--prefix", help="prefix for every cell with a plain (unescaped) name")
+    parser.add_argument("--permute", action="store_true",
+                        help="plain cell names dealt out again in a seeded random order, which changes the database order")
     args = parser.parse_args()
-    if not args.shuffle and not args.prefix:
-        parser.error("nothing to do: give --shuffle or --prefix")
+    if not args.shuffle and not args.prefix and not args.permute:
+        parser.error("nothing to do: give --shuffle, --prefix or --permute")
 
     with open(args.netlist) as handle:
         lines = handle.read().split("\n")
@@ -119,6 +121,17 @@ def main():
                 instance["start"] = instance["start"].replace(f" {instance['name']} (", f" {new_name} (", 1)
                 instance["name"] = new_name
                 renamed += 1
+
+    # OpenROAD orders instances by name, so a new file order alone never reaches the
+    # database; dealing the names out again does.
+    if args.permute:
+        plain = [instance for instance in instances if PLAIN_NAME.match(instance["name"])]
+        dealt = [instance["name"] for instance in plain]
+        random.Random(args.seed).shuffle(dealt)
+        for instance, new_name in zip(plain, dealt):
+            instance["start"] = instance["start"].replace(f" {instance['name']} (", f" {new_name} (", 1)
+            instance["name"] = new_name
+            renamed += 1
 
     if args.shuffle:
         generator = random.Random(args.seed)
