@@ -163,10 +163,13 @@ proc legalize_new_cells {} {
 set congested_increments {}
 proc end_incremental_route {tag} {
   global out congested_increments
-  set report $out/route_congestion_$tag.rpt
-  file delete -force $report
-  tee -file $out/route_global_$tag.rpt "global_route -end_incremental -allow_congestion -congestion_iterations 30 -congestion_report_file $report"
-  if {[file exists $report] && [file size $report] > 0} {
+  # the incremental route writes no congestion report, only its warning
+  set log $out/route_global_$tag.rpt
+  tee -file $log "global_route -end_incremental -allow_congestion -congestion_iterations 30"
+  set file [open $log]
+  set text [read $file]
+  close $file
+  if {[string match {*GRT-0115*} $text]} {
     lappend congested_increments $tag
     puts "incremental route $tag ended with congestion"
   }
