@@ -129,7 +129,9 @@ model`` and reference-model tests by the unit tests of the reference model.
        is dropped and flagged.
      - bench ``test=reset_core`` (peer models reset with ``rst_n``, every
        later DRS checked, credits never above the limit, a stray completion
-       after reset dropped and flagged)
+       after reset dropped and flagged, and a reset of one edge in
+       ``test_mode`` as a write that every snoop slot waits for is
+       allocated, after which every slot is free)
    * - R10
      - The buses were to cross the macros on M5 to M7, but M5 and M7 are
        vertical, so over a macro only M6 runs west-east. With two rows

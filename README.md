@@ -30,7 +30,7 @@ Figures are from the commit that last changed this file and the runs named; run 
 | horizontal use at band cuts | < 80% per layer | M2 44.0%, M4 58.1%, M6 49.7% | route-6 |
 | static IR drop | <= 2.5% per rail | VDD 3.96%, VSS 4.26%, both at the east edge east of the last core M5 strap (sign-off) | route-8 |
 | coverage | 90% of lines and branches | 100%, 100% | `make mutants` at 88f8cf5 |
-| mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30), 95% (19 of 20) | `make mutants` at 8b130a9 |
+| mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30), 100% (20 of 20) | `make mutants` at a328c35 |
 
 ## Closed
 
@@ -56,7 +56,7 @@ Figures are from the commit that last changed this file and the runs named; run 
 - The plan puts clock wires on M5 to M7 with double width and spacing. The flow keeps the rule on the trunks above the clock gates only (62 nets in route-7) and lets clock nets use M4 to M7, for the reasons in the specification (section Clock tree). Route-6 routed globally with these settings; the plan's rule was not tried again on the new power grid.
 - Clock insertion is 396 ps on average and up to 436 ps against the plan's 300 ps on the final database, and the registers' skew is 64.9 ps at SS and 46.3 ps at FF against 40 ps (route-7, extracted; route-6 had 38.8 and 29.0 ps estimated from placement). The project's clock check fails on both. The late clock also sets the size of the input paths' hold repair. Port-register skew against the 30 ps that the port budgets allow has not been measured since the RwD gate was split.
 - The reduced revision: at the placer's target density of 0.60 it missed setup by 317.1 ps at placement, because the placer raised the target to the uniform density of 0.63 and had no room left to pull paths together. At 0.68 it places at +42.2 ps, and its tree and repair end at +14.3 ps and +10.0 ps, but its global route after the tree left 4,804 overflow, almost all of it within 20 um of the west edge and below y = 60 um, where the link's buses, the metadata macro's pins and the input hold buffers meet (`runs/route-7.rst`). The floorplan of the west end of the band needs more room in both revisions.
-- Mutant survivors: three. Number 8 inverts a clock gate's test enable on one data lane of the DRS port, which changes `s2m_drs_data` only while `s2m_drs_valid` is low; the interface specification gives no rule for the data while valid is low, so the bench cannot fail it. Number 14 inverts a constant bit in the reset write of the snoop slots' state, and number 100 (control) holds that write's reset at 1. The core-reset test now fills all 16 snoop slots in four phases before the reset and checks STATUS, BISnp, `dir_cmp` and stale BIRsps after it; both mutants still survive, and a bench built against the mutated design gave the same port outputs as the design in every trial made (30 seeds, three start states, reset pulses of one to three edges, in `func` and `test_mode`). Whether another path clears the slots in reset has not been shown from the RTL.
+- Mutant survivors: two. Number 8 inverts a clock gate's test enable on one data lane of the DRS port, which changes `s2m_drs_data` only while `s2m_drs_valid` is low, and the interface specification gives no rule for the data while valid is low. Number 14 inverts bit 0 of the `SLOT_FREE` written by the `default` arm of snoop slot 5's state in `rtl/trk_snoop.sv`. It is equivalent: that arm is taken only for codes 6 and 7, the reset writes `SLOT_FREE` at every reset edge ahead of the case, and every arm writes one of the six codes, so the state never holds 6 or 7 after a reset. The mutant check's proof does not finish on the whole design, so it stays listed. Number 100, which took the reset out of slot 6's write from `SLOT_WAIT_CHANNEL` to `SLOT_WAIT_ENTRY`, is caught by `test=reset_core`, which now resets the core for a single edge in `test_mode` as a write that every snoop slot waits for is allocated.
 - The interface specification leaves some bounds unstated (priority between NDR sources, how often an entry can be passed by other lines, BISnp delay under load, allocation to `mc_req_valid` for a released Req); the bench applies its own stated assumptions there.
 - A floorplan choice is to be kept only when its gain exceeds the spread of three perturbed runs (*Revisiting Inherent Noise Floors for Interconnect Prediction*, sections 3 and 5). Two perturbed runs and a control finished at placement (`runs/noise.rst`); the netlist shuffle reached the database unchanged, since OpenROAD orders instances by name, and the rename run was stopped unfinished, so the spread rests on fewer perturbations than the rule asks and on placement only. A repeat on identical input moved 78 instances in legalization, so runs are not exactly repeatable even at one thread count.
 - The misses of route-8's sign-off run, each in `signoff/pending`: hold (-18.2 ps at FF), slew (60 pins at SS, 21 at FF), clock slew at TT (151 pins, the second level of gated subtrees whose registers lie up to 70 um apart), IR drop (VDD 3.96%, VSS 4.26% at the east edge, where only the M1 rails carry the current; M2 rails halved it in an analysis at placement, not yet routed) and DRC V1.S.3 (95 pairs, strap vias beside signal vias, not analysed). The project's own checks have not been run on route-8's database.
