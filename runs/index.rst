@@ -164,6 +164,15 @@ is an estimate too.
      - 0 after 16 rounds after the tree
      - 1 router marker; DRC deck 277 markers of 4 rules, at the first core M5 strap
      - 11,675 um2 cells, 59.80%
+   * - route-9 base
+     - RTL 88f8cf5; M2 rails over the M1 rails, slow leaf clock nets split, scan inputs between leaves held to 25 ps in the shift stage, slew margin 15% at global route; 8 threads
+     - global route after repair (detailed route running)
+     - +1.0 (global route, estimated wires); +66.7 at placement
+     - 0
+     - +5.0 (global route, estimated wires)
+     - 0 after the tree
+     - not run
+     - not measured
    * - route-8 base
      - RTL 88f8cf5; one core M6 pair in each M8 gap, core stacks of four rows, global-route repair on wires at 1.16 times the platform's capacitance; 8 threads
      - GDS and the whole sign-off run
@@ -196,5 +205,7 @@ short via stacks, detailed routing stalled at the west edge, and the reduced
 revision at placement) and ``route-7.rst`` (the first routed database, its
 whole sign-off run, the ECO stage, and the reduced revision's density and
 congestion) and ``route-8.rst`` (the grid fix and the wire estimate at
-global route, routed clean, and its whole sign-off run), with
+global route, routed clean, and its whole sign-off run), ``route-9.rst``
+(M2 rails, leaf-net splits and scan-input hold, to global route) and
+``tree-1.rst`` (clock tree trials and the input ports' hold buffers), with
 excerpts in the folders of the same names.

@@ -129,3 +129,35 @@ here says how far slack, hold or DRC move after placement, and the reduced
 revision. The rename run has no placement or route figures. Each
 perturbation ran once, so the spread is a lower bound of the noise. The
 layout image of the groute stage was not made.
+
+Second measure, on route-9's flow
+---------------------------------
+
+The base revision was run again from route-9's synthesized netlist through
+the stages floorplan to groute, with the flow scripts of 5e91fe6 (M2 rails),
+every job at 4 threads and one run at a time. Two perturbations reach the
+database this time. The rename run gives every plain-named cell the prefix
+``g``, and the permute run deals the same 43,393 plain names out again in a
+random order (``perturb_netlist.py --permute``, seed 1), which changes the
+order of the database where a shuffle of the file did not. The shift run
+moves ``u_metadata.u_macro`` 1.728 um east, as before.
+
+=============================  =========  =========  =========  ========  =====================
+figure                         control    permute    rename     shift     largest change
+=============================  =========  =========  =========  ========  =====================
+global-route overflow          0          0          0          running   none
+global-route wirelength (um)   1,102,417  1,102,922  1,094,773  running   -0.69% (rename)
+HPWL, legalized (um)           784,985    788,461    781,673    running   +0.44% (permute)
+worst setup slack (ps)         +66.7      -2.4       +46.6      running   -69.1 ps (permute)
+hold at FF, ideal clocks (ps)  -14.1      -14.2      -14.2      running   -0.1 ps
+band use, worst cut, M2        47.2%      49.7%      48.9%      running   +2.5 points
+band use, worst cut, M4        55.1%      54.4%      55.1%      running   -0.7 points
+band use, worst cut, M6        56.8%      57.3%      56.4%      running   +0.5 points
+=============================  =========  =========  =========  ========  =====================
+
+Route-9's own placement at 8 threads gave +66.7 ps as well, and a legalized
+HPWL of 784,994 um. The spread at placement is again under 1% of wirelength
+and HPWL and under 3 points of band use, and the setup slack at placement
+moves by up to 69 ps under a rename alone, so a placement slack is not a
+figure to judge a floorplan on. Overflow stayed at 0 in every run. The shift
+run had not finished at this commit. Nothing after placement was perturbed.

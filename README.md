@@ -6,7 +6,7 @@
 
 The picture shows the base revision of run place-3: the two staggered rows of data macros above the south strip, the metadata macro at the west end of the band, the CAM fence in the north-west, the notch (hatched red), the supply straps and the pins.
 
-**The design is not signed off.** Run route-8 (bb599de) took the base revision from synthesis through detailed routing, with no router violation, to filler and the GDS, and the whole sign-off run of that GDS in both modes ended SIGNOFF FAIL with 22 checks passed (`runs/route-8/signoff.txt`, figures in `runs/signoff.csv`, record `runs/route-8.rst`). Setup is met at +6.4 ps, the routing and RTL checks pass, and the grid fix cleared three of route-7's four DRC rules and took the VSS drop from 23.5% to 4.26%. It misses hold by 18.2 ps at FF (18 endpoints), slew on 60 pins at SS, clock slew at TT on 151 pins, IR drop (VDD 3.96%, VSS 4.26%, both at the east edge) and one DRC rule (V1.S.3, 95 pairs). Every miss is listed in `signoff/pending`. The project's own checks were not run on route-8's database; on route-7's, the clock check failed on insertion and skew. A grid with M2 rails over the M1 rails halved the drop in an analysis at placement and is not yet routed. The ECO stage, run after detailed routing, reroutes nearly the whole block on this design, so timing has to be met before detailed routing. The reduced revision places at +42.2 ps with a higher target density, but its global route after the clock tree overflowed at the west end of the band. The RTL is frozen at commit 88f8cf5.
+**The design is not signed off.** Run route-8 (bb599de) took the base revision from synthesis through detailed routing, with no router violation, to filler and the GDS, and the whole sign-off run of that GDS in both modes ended SIGNOFF FAIL with 22 checks passed (`runs/route-8/signoff.txt`, figures in `runs/signoff.csv`, record `runs/route-8.rst`). Setup is met at +6.4 ps, the routing and RTL checks pass, and the grid fix cleared three of route-7's four DRC rules and took the VSS drop from 23.5% to 4.26%. It misses hold by 18.2 ps at FF (18 endpoints), slew on 60 pins at SS, clock slew at TT on 151 pins, IR drop (VDD 3.96%, VSS 4.26%, both at the east edge) and one DRC rule (V1.S.3, 95 pairs). Every miss is listed in `signoff/pending`. The project's own checks were not run on route-8's database; on route-7's, the clock check failed on insertion and skew. A grid with M2 rails over the M1 rails halved the drop in an analysis at placement and is not yet routed. The ECO stage, run after detailed routing, reroutes nearly the whole block on this design, so timing has to be met before detailed routing. The reduced revision places at +42.2 ps with a higher target density, but its global route after the clock tree overflowed at the west end of the band. Run route-9 adds M2 rails to the grid, splits slow leaf clock nets, holds scan inputs between leaves to 25 ps, and repairs slew with a margin. At this commit it has reached global route with +1.0 ps setup, +5.0 ps hold and no overflow, and its detailed route is running (`runs/route-9.rst`); an analysis of its placed database put the worst drop at 1.86% on VDD and 2.19% on VSS. The RTL is frozen at commit 88f8cf5.
 
 ## Targets and results
 
@@ -52,14 +52,16 @@ Figures are from the commit that last changed this file and the runs named; run 
 
 - The ECO stage (`make eco`): slow clock nets split, slew, setup and hold repair on the extracted parasitics, legalization of the new and resized cells only and an incremental global route in one session, then the detailed route in sessions of its own, which list the nets of any pin that loses its access points (DRT-1231) and start again. On route-7 its repair reached setup +1.0 ps and hold +3.1 ps in its own estimate, with 70 clock nets split. Its detailed route stopped on the same two scan-enable pins in either form. In a session of its own, with those nets' wires destroyed, the router reworked nearly the whole routed database (18,227 violations at 70% of its first iteration, against 436 in the same session), so it would take as long as the full route; it was stopped. Within the session of the first detailed route it stalled at about 1,600 violations. The ECO is kept out of the chain to the GDS.
 - The west end of the band, beside the metadata macro, was the last place to route clean (128 of 135 violations after the tenth iteration at x = 4 to 8 um, y = 30 to 40 um). At placement its cells cover half of that area, but the hold buffers of the link's input paths (413 BUFx2 in one 10 by 10 um square) bring it to 81%. A placement that capped the density there at 50% by a partial blockage failed legalization (768 cells) and was not analysed further. The router's one remaining violation is an M2 clock wire too close to the notch's obstruction.
-- Setup lost 59 ps between global route and extraction in route-7 (+14.6 to -44.4 ps), mostly in the data path's wire delay. Route-8 repaired at global route on wires 1.16 times heavier, the ratio that route-7's extraction measured, and kept +6.4 ps after extraction. Hold lost 23 ps on the same step (+5.0 to -18.2 ps), which is not analysed yet.
+- Setup lost 59 ps between global route and extraction in route-7 (+14.6 to -44.4 ps), mostly in the data path's wire delay. Route-8 repaired at global route on wires 1.16 times heavier, the ratio that route-7's extraction measured, and kept +6.4 ps after extraction. Hold lost 23 ps on the same step (+5.0 to -18.2 ps), on a scan input fed from a register on another leaf. Route-9 holds every such scan input to 25 ps in the shift-mode stage (416 buffers); whether that covers the loss is known only once route-9 is extracted.
 - The plan puts clock wires on M5 to M7 with double width and spacing. The flow keeps the rule on the trunks above the clock gates only (62 nets in route-7) and lets clock nets use M4 to M7, for the reasons in the specification (section Clock tree). Route-6 routed globally with these settings; the plan's rule was not tried again on the new power grid.
+- Clock tree trials on route-9's placement (`runs/tree-1.rst`): SLVT tree buffers with ICGx2 gates moved every arrival about 45 ps earlier, and splitting the gates into groups of 32 saved 13 ps more, but three quarters of the registers still arrive after 300 ps before any balancing, so the plan's insertion needs a shallower tree, not only less padding. Aiming at the median and moving late branches up a level made the tree worse. None of the trials is in the flow yet. The same record shows that the 4,107 hold buffers on input ports (of 6,005 in all after the tree) come from the 5% derates on the two clock paths of each input, its reference register's and its port register's, which share no credit; about 36 ps at FF is needed on every input.
 - Clock insertion is 396 ps on average and up to 436 ps against the plan's 300 ps on the final database, and the registers' skew is 64.9 ps at SS and 46.3 ps at FF against 40 ps (route-7, extracted; route-6 had 38.8 and 29.0 ps estimated from placement). The project's clock check fails on both. The late clock also sets the size of the input paths' hold repair. Port-register skew against the 30 ps that the port budgets allow has not been measured since the RwD gate was split.
-- The reduced revision: at the placer's target density of 0.60 it missed setup by 317.1 ps at placement, because the placer raised the target to the uniform density of 0.63 and had no room left to pull paths together. At 0.68 it places at +42.2 ps, and its tree and repair end at +14.3 ps and +10.0 ps, but its global route after the tree left 4,804 overflow, almost all of it within 20 um of the west edge and below y = 60 um, where the link's buses, the metadata macro's pins and the input hold buffers meet (`runs/route-7.rst`). The floorplan of the west end of the band needs more room in both revisions.
+- The reduced revision: at the placer's target density of 0.60 it missed setup by 317.1 ps at placement, because the placer raised the target to the uniform density of 0.63 and had no room left to pull paths together. At 0.68 it places at +42.2 ps, and its tree and repair end at +14.3 ps and +10.0 ps, but its global route after the tree left 4,804 overflow, almost all of it within 20 um of the west edge and below y = 60 um, where the link's buses, the metadata macro's pins and the input hold buffers meet (`runs/route-7.rst`). The floorplan of the west end of the band needs more room in both revisions. With route-9's grid, the reduced revision's global route at placement ended without overflow, but after the tree its route was still congested after 30 rounds and began dropping the clock rule from trunk nets (``GRT-0273``); it had not ended at this commit and has no overflow figure.
 - Mutant survivors: two. Number 8 inverts a clock gate's test enable on one data lane of the DRS port, which changes `s2m_drs_data` only while `s2m_drs_valid` is low, and the interface specification gives no rule for the data while valid is low. Number 14 inverts bit 0 of the `SLOT_FREE` written by the `default` arm of snoop slot 5's state in `rtl/trk_snoop.sv`. It is equivalent: that arm is taken only for codes 6 and 7, the reset writes `SLOT_FREE` at every reset edge ahead of the case, and every arm writes one of the six codes, so the state never holds 6 or 7 after a reset. The mutant check's proof does not finish on the whole design, so it stays listed. Number 100, which took the reset out of slot 6's write from `SLOT_WAIT_CHANNEL` to `SLOT_WAIT_ENTRY`, is caught by `test=reset_core`, which now resets the core for a single edge in `test_mode` as a write that every snoop slot waits for is allocated.
 - The interface specification leaves some bounds unstated (priority between NDR sources, how often an entry can be passed by other lines, BISnp delay under load, allocation to `mc_req_valid` for a released Req); the bench applies its own stated assumptions there.
-- A floorplan choice is to be kept only when its gain exceeds the spread of three perturbed runs (*Revisiting Inherent Noise Floors for Interconnect Prediction*, sections 3 and 5). Two perturbed runs and a control finished at placement (`runs/noise.rst`); the netlist shuffle reached the database unchanged, since OpenROAD orders instances by name, and the rename run was stopped unfinished, so the spread rests on fewer perturbations than the rule asks and on placement only. A repeat on identical input moved 78 instances in legalization, so runs are not exactly repeatable even at one thread count.
+- A floorplan choice is to be kept only when its gain exceeds the spread of three perturbed runs (*Revisiting Inherent Noise Floors for Interconnect Prediction*, sections 3 and 5). A second measure on route-9's flow (control, rename, a dealt-out permutation of the gates' names, and the macro shift, which had not finished) moved wirelength and HPWL by under 1%, band use by under 3 points, and setup slack at placement by up to 69 ps. Earlier, two perturbed runs and a control finished at placement (`runs/noise.rst`); the netlist shuffle reached the database unchanged, since OpenROAD orders instances by name, and the rename run was stopped unfinished, so the spread rests on fewer perturbations than the rule asks and on placement only. A repeat on identical input moved 78 instances in legalization, so runs are not exactly repeatable even at one thread count.
 - The misses of route-8's sign-off run, each in `signoff/pending`: hold (-18.2 ps at FF), slew (60 pins at SS, 21 at FF), clock slew at TT (151 pins, the second level of gated subtrees whose registers lie up to 70 um apart), IR drop (VDD 3.96%, VSS 4.26% at the east edge, where only the M1 rails carry the current; M2 rails halved it in an analysis at placement, not yet routed) and DRC V1.S.3 (95 pairs, strap vias beside signal vias, not analysed). The project's own checks have not been run on route-8's database.
+- The pin comparison between the revisions (`scripts/check_pins.py`, `make check-pins`, failing on a table with one west pin moved by a track in `make case-pins`) passes on the pin-stage databases of both revisions (route-9 and its reduced run) and has not run on final databases, since the reduced revision has none.
 - The RTL check's proof is partial: 7,764 of 47,082 compare points rest on random runs, and 535 registers behind the four listed ones never changed in those runs. A full proof needs the merged registers removed from the RTL, which is frozen, and synthesis without its FSM recoding.
 
 ## Building and testing
@@ -83,6 +85,7 @@ The test command is `.ci/run`. It runs `make model-test`, then synthesis through
 | `make mutants` | the same with coverage and mutants |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the floorplan and scan targets, and the same check on a bad case |
+| `make check-pins` | the pin comparison of the two revisions' final databases |
 | `make own-checks`, `make own-checks-cases` | the project's own checks on the final outputs, and each on its bad input |
 | `make model` | both Murphi models |
 
