@@ -142,22 +142,22 @@ random order (``perturb_netlist.py --permute``, seed 1), which changes the
 order of the database where a shuffle of the file did not. The shift run
 moves ``u_metadata.u_macro`` 1.728 um east, as before.
 
-=============================  =========  =========  =========  ========  =====================
-figure                         control    permute    rename     shift     largest change
-=============================  =========  =========  =========  ========  =====================
-global-route overflow          0          0          0          running   none
-global-route wirelength (um)   1,102,417  1,102,922  1,094,773  running   -0.69% (rename)
-HPWL, legalized (um)           784,985    788,461    781,673    running   +0.44% (permute)
-worst setup slack (ps)         +66.7      -2.4       +46.6      running   -69.1 ps (permute)
-hold at FF, ideal clocks (ps)  -14.1      -14.2      -14.2      running   -0.1 ps
-band use, worst cut, M2        47.2%      49.7%      48.9%      running   +2.5 points
-band use, worst cut, M4        55.1%      54.4%      55.1%      running   -0.7 points
-band use, worst cut, M6        56.8%      57.3%      56.4%      running   +0.5 points
-=============================  =========  =========  =========  ========  =====================
+=============================  =========  =========  =========  =========  =====================
+figure                         control    permute    rename     shift      largest change
+=============================  =========  =========  =========  =========  =====================
+global-route overflow          0          0          0          0          none
+global-route wirelength (um)   1,102,417  1,102,922  1,094,773  1,109,190  -0.69% (rename)
+HPWL, legalized (um)           784,985    788,461    781,673    782,754    +0.44% (permute)
+worst setup slack (ps)         +66.7      -2.4       +46.6      +27.3      -69.1 ps (permute)
+hold at FF, ideal clocks (ps)  -14.1      -14.2      -14.2      -13.3      +0.8 ps (shift)
+band use, worst cut, M2        47.2%      49.7%      48.9%      44.4%      -2.8 points (shift)
+band use, worst cut, M4        55.1%      54.4%      55.1%      53.8%      -1.3 points (shift)
+band use, worst cut, M6        56.8%      57.3%      56.4%      56.3%      +0.5 points (permute)
+=============================  =========  =========  =========  =========  =====================
 
 Route-9's own placement at 8 threads gave +66.7 ps as well, and a legalized
-HPWL of 784,994 um. The spread at placement is again under 1% of wirelength
+HPWL of 784,994 um. The spread at placement is again under 1% of          wirelength
 and HPWL and under 3 points of band use, and the setup slack at placement
 moves by up to 69 ps under a rename alone, so a placement slack is not a
-figure to judge a floorplan on. Overflow stayed at 0 in every run. The shift
-run had not finished at this commit. Nothing after placement was perturbed.
+figure to judge a floorplan on. Overflow stayed at 0 in every run. Nothing
+after placement was perturbed.

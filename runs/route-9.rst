@@ -27,7 +27,7 @@ tree went from -32.4 ps setup and -51.9 ps hold to +13.1 and +10.0 ps. The
 shift-mode repair went from -54.8 to +10.0 ps, and the scan-input pass then
 added 383 buffers and 33 more in a second round.
 
-An analysis of the placed database in OpenROAD at SS, with an input activity
+An analysis of the placed database in OpenROAD (``scripts/ir_placement.tcl``) at SS, with an input activity
 of 0.2 (139 mW, not sign-off's workload), gave a worst drop of 13.0 mV on VDD
 and 15.3 mV on VSS, 1.86% and 2.19% of 0.7 V. On route-8's grid the same kind
 of analysis gave 26.2 and 29.2 mV, and sign-off later read 27.7 and 29.8 mV.

@@ -6,7 +6,7 @@
 
 The picture shows the base revision of run place-3: the two staggered rows of data macros above the south strip, the metadata macro at the west end of the band, the CAM fence in the north-west, the notch (hatched red), the supply straps and the pins.
 
-**The design is not signed off.** Run route-8 (bb599de) took the base revision from synthesis through detailed routing, with no router violation, to filler and the GDS, and the whole sign-off run of that GDS in both modes ended SIGNOFF FAIL with 22 checks passed (`runs/route-8/signoff.txt`, figures in `runs/signoff.csv`, record `runs/route-8.rst`). Setup is met at +6.4 ps, the routing and RTL checks pass, and the grid fix cleared three of route-7's four DRC rules and took the VSS drop from 23.5% to 4.26%. It misses hold by 18.2 ps at FF (18 endpoints), slew on 60 pins at SS, clock slew at TT on 151 pins, IR drop (VDD 3.96%, VSS 4.26%, both at the east edge) and one DRC rule (V1.S.3, 95 pairs). Every miss is listed in `signoff/pending`. The project's own checks were not run on route-8's database; on route-7's, the clock check failed on insertion and skew. A grid with M2 rails over the M1 rails halved the drop in an analysis at placement and is not yet routed. The ECO stage, run after detailed routing, reroutes nearly the whole block on this design, so timing has to be met before detailed routing. The reduced revision places at +42.2 ps with a higher target density, but its global route after the clock tree overflowed at the west end of the band. Run route-9 adds M2 rails to the grid, splits slow leaf clock nets, holds scan inputs between leaves to 25 ps, and repairs slew with a margin. At this commit it has reached global route with +1.0 ps setup, +5.0 ps hold and no overflow, and its detailed route is running (`runs/route-9.rst`); an analysis of its placed database put the worst drop at 1.86% on VDD and 2.19% on VSS. The RTL is frozen at commit 88f8cf5.
+**The design is not signed off.** Run route-8 (bb599de) took the base revision from synthesis through detailed routing, with no router violation, to filler and the GDS, and the whole sign-off run of that GDS in both modes ended SIGNOFF FAIL with 22 checks passed (`runs/route-8/signoff.txt`, figures in `runs/signoff.csv`, record `runs/route-8.rst`). Setup is met at +6.4 ps, the routing and RTL checks pass, and the grid fix cleared three of route-7's four DRC rules and took the VSS drop from 23.5% to 4.26%. It misses hold by 18.2 ps at FF (18 endpoints), slew on 60 pins at SS, clock slew at TT on 151 pins, IR drop (VDD 3.96%, VSS 4.26%, both at the east edge) and one DRC rule (V1.S.3, 95 pairs). Every miss is listed in `signoff/pending`. The project's own checks were not run on route-8's database; on route-7's, the clock check failed on insertion and skew. A grid with M2 rails over the M1 rails halved the drop in an analysis at placement and is not yet routed. The ECO stage, run after detailed routing, reroutes nearly the whole block on this design, so timing has to be met before detailed routing. The reduced revision places at +42.2 ps with a higher target density, but its global route after the clock tree overflowed at the west end of the band. Run route-9 adds M2 rails to the grid, splits slow leaf clock nets, holds scan inputs between leaves to 25 ps, and repairs slew with a margin. At this commit it has reached global route with +1.0 ps setup, +5.0 ps hold and no overflow, and its detailed route is running (`runs/route-9.rst`); an analysis of its placed database (`scripts/ir_placement.tcl`) put the worst drop at 1.86% on VDD and 2.19% on VSS. The RTL is frozen at commit 88f8cf5.
 
 ## Targets and results
 
@@ -59,7 +59,7 @@ Figures are from the commit that last changed this file and the runs named; run 
 - The reduced revision: at the placer's target density of 0.60 it missed setup by 317.1 ps at placement, because the placer raised the target to the uniform density of 0.63 and had no room left to pull paths together. At 0.68 it places at +42.2 ps, and its tree and repair end at +14.3 ps and +10.0 ps, but its global route after the tree left 4,804 overflow, almost all of it within 20 um of the west edge and below y = 60 um, where the link's buses, the metadata macro's pins and the input hold buffers meet (`runs/route-7.rst`). The floorplan of the west end of the band needs more room in both revisions. With route-9's grid, the reduced revision's global route at placement ended without overflow, but after the tree its route was still congested after 30 rounds and began dropping the clock rule from trunk nets (``GRT-0273``); it had not ended at this commit and has no overflow figure.
 - Mutant survivors: two. Number 8 inverts a clock gate's test enable on one data lane of the DRS port, which changes `s2m_drs_data` only while `s2m_drs_valid` is low, and the interface specification gives no rule for the data while valid is low. Number 14 inverts bit 0 of the `SLOT_FREE` written by the `default` arm of snoop slot 5's state in `rtl/trk_snoop.sv`. It is equivalent: that arm is taken only for codes 6 and 7, the reset writes `SLOT_FREE` at every reset edge ahead of the case, and every arm writes one of the six codes, so the state never holds 6 or 7 after a reset. The mutant check's proof does not finish on the whole design, so it stays listed. Number 100, which took the reset out of slot 6's write from `SLOT_WAIT_CHANNEL` to `SLOT_WAIT_ENTRY`, is caught by `test=reset_core`, which now resets the core for a single edge in `test_mode` as a write that every snoop slot waits for is allocated.
 - The interface specification leaves some bounds unstated (priority between NDR sources, how often an entry can be passed by other lines, BISnp delay under load, allocation to `mc_req_valid` for a released Req); the bench applies its own stated assumptions there.
-- A floorplan choice is to be kept only when its gain exceeds the spread of three perturbed runs (*Revisiting Inherent Noise Floors for Interconnect Prediction*, sections 3 and 5). A second measure on route-9's flow (control, rename, a dealt-out permutation of the gates' names, and the macro shift, which had not finished) moved wirelength and HPWL by under 1%, band use by under 3 points, and setup slack at placement by up to 69 ps. Earlier, two perturbed runs and a control finished at placement (`runs/noise.rst`); the netlist shuffle reached the database unchanged, since OpenROAD orders instances by name, and the rename run was stopped unfinished, so the spread rests on fewer perturbations than the rule asks and on placement only. A repeat on identical input moved 78 instances in legalization, so runs are not exactly repeatable even at one thread count.
+- A floorplan choice is to be kept only when its gain exceeds the spread of three perturbed runs (*Revisiting Inherent Noise Floors for Interconnect Prediction*, sections 3 and 5). A second measure on route-9's flow (control, rename, a dealt-out permutation of the gates' names, and a 1.7 um shift of the metadata macro) moved wirelength and HPWL by under 1%, band use by under 3 points, and setup slack at placement by up to 69 ps. Earlier, two perturbed runs and a control finished at placement (`runs/noise.rst`); the netlist shuffle reached the database unchanged, since OpenROAD orders instances by name, and the rename run was stopped unfinished, so the spread rests on fewer perturbations than the rule asks and on placement only. A repeat on identical input moved 78 instances in legalization, so runs are not exactly repeatable even at one thread count.
 - The misses of route-8's sign-off run, each in `signoff/pending`: hold (-18.2 ps at FF), slew (60 pins at SS, 21 at FF), clock slew at TT (151 pins, the second level of gated subtrees whose registers lie up to 70 um apart), IR drop (VDD 3.96%, VSS 4.26% at the east edge, where only the M1 rails carry the current; M2 rails halved it in an analysis at placement, not yet routed) and DRC V1.S.3 (95 pairs, strap vias beside signal vias, not analysed). The project's own checks have not been run on route-8's database.
 - The pin comparison between the revisions (`scripts/check_pins.py`, `make check-pins`, failing on a table with one west pin moved by a track in `make case-pins`) passes on the pin-stage databases of both revisions (route-9 and its reduced run) and has not run on final databases, since the reduced revision has none.
 - The RTL check's proof is partial: 7,764 of 47,082 compare points rest on random runs, and 535 registers behind the four listed ones never changed in those runs. A full proof needs the merged registers removed from the RTL, which is frozen, and synthesis without its FSM recoding.
