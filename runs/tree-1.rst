@@ -67,6 +67,25 @@ alone cost about 23 ps at FF, with 8 ps of uncertainty and 5 ps of library
 hold time on top. Every input therefore needs some 36 ps of delay at FF
 even when its register is clocked exactly at the mean. BUFx2 adds about
 10 ps there, so each input takes three or four. The HB delay cells add more
-delay a cell, but the flow keeps them out with the platform's other cells
-under 1x drive (``*xp*``). Allowing them in hold repair is the next change
-to try.
+delay a cell, but the flow kept them out with the platform's other cells
+under 1x drive (``*xp*``).
+
+The repair after the tree was run again on route-9's tree with the four HB
+cells allowed for the whole session. It placed 3,052 hold buffers, all
+HB4xp67, where route-9 placed 5,992 BUFx2, and ended at the same +10.0 ps
+hold with +11.4 ps setup (route-9: +13.1 ps):
+
+==============================  ==============  ==============
+hold buffers after the tree     BUFx2 only      HB cells too
+==============================  ==============  ==============
+behind input ports              4,094           1,456
+in front of scan inputs         1,569           1,339
+between registers               329             257
+all                             5,992           3,052
+cell area                       436.8 um2       311.5 um2
+==============================  ==============  ==============
+
+The flow now allows the HB cells in hold repair only (``repair_hold`` in
+``parasitics.tcl``). The same repair with that script placed 3,052 HB4xp67
+again and ended at +13.1 ps setup and +10.0 ps hold, as route-9 did with
+BUFx2. No run has yet been routed with them.

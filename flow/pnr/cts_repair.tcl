@@ -24,7 +24,7 @@ repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100
 # A hold repair that reaches its buffer cap stops with an error. The run goes on
 # with the misses that remain, which the reports below and sign-off then show.
-if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 20} message]} {
+if {[catch {repair_hold 10 20} message]} {
   puts "hold repair stopped: $message"
 }
 join_fence

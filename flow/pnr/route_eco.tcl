@@ -73,7 +73,7 @@ repair_design
 if {$setup < 0} {
   repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 }
-if {[catch {repair_timing -hold -hold_margin 3 -max_buffer_percent 1} message]} {
+if {[catch {repair_hold 3 1} message]} {
   puts "hold repair stopped: $message"
 }
 

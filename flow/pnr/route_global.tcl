@@ -188,7 +188,7 @@ global_route -start_incremental
 # so the repair aims 15% under it.
 repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
-if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 5} message]} {
+if {[catch {repair_hold 5 5} message]} {
   puts "hold repair stopped: $message"
 }
 legalize_new_cells
@@ -201,7 +201,7 @@ estimate_parasitics -global_routing
 if {[sta::worst_slack -min] < 0} {
   record_cells
   global_route -start_incremental
-  if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 5} message]} {
+  if {[catch {repair_hold 5 5} message]} {
     puts "second hold pass stopped: $message"
   }
   legalize_new_cells

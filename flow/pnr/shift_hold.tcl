@@ -16,7 +16,7 @@ set report $out/shift_hold.rpt
 puts "shift mode before repair:"
 report_worst_slack -min -digits 1
 report_worst_slack -min -digits 1 > $report
-if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 10} message]} {
+if {[catch {repair_hold 10 10} message]} {
   puts "hold repair stopped: $message"
 }
 
