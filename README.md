@@ -54,7 +54,7 @@ Figures are from the commit that last changed this file and the runs named; run 
 - The west end of the band, beside the metadata macro, was the last place to route clean (128 of 135 violations after the tenth iteration at x = 4 to 8 um, y = 30 to 40 um). At placement its cells cover half of that area, but the hold buffers of the link's input paths (413 BUFx2 in one 10 by 10 um square) bring it to 81%. A placement that capped the density there at 50% by a partial blockage failed legalization (768 cells) and was not analysed further. The router's one remaining violation is an M2 clock wire too close to the notch's obstruction.
 - Setup lost 59 ps between global route and extraction in route-7 (+14.6 to -44.4 ps), mostly in the data path's wire delay. Route-8 repaired at global route on wires 1.16 times heavier, the ratio that route-7's extraction measured, and kept +6.4 ps after extraction. Hold lost 23 ps on the same step (+5.0 to -18.2 ps), on a scan input fed from a register on another leaf. Route-9 holds every such scan input to 25 ps in the shift-mode stage (416 buffers); whether that covers the loss is known only once route-9 is extracted.
 - The plan puts clock wires on M5 to M7 with double width and spacing. The flow keeps the rule on the trunks above the clock gates only (62 nets in route-7) and lets clock nets use M4 to M7, for the reasons in the specification (section Clock tree). Route-6 routed globally with these settings; the plan's rule was not tried again on the new power grid.
-- Clock tree trials on route-9's placement (`runs/tree-1.rst`): SLVT tree buffers with ICGx2 gates moved every arrival about 45 ps earlier, and splitting the gates into groups of 32 saved 13 ps more, but three quarters of the registers still arrive after 300 ps before any balancing, so the plan's insertion needs a shallower tree, not only less padding. Aiming at the median and moving late branches up a level made the tree worse. None of the trials is in the flow yet. The same record shows that the 4,107 hold buffers on input ports (of 6,005 in all after the tree) come from the 5% derates on the two clock paths of each input, its reference register's and its port register's, which share no credit; about 36 ps at FF is needed on every input.
+- Clock tree trials on route-9's placement (`runs/tree-1.rst`): SLVT tree buffers with ICGx2 gates moved every arrival about 45 ps earlier, and splitting the gates into groups of 32 saved 13 ps more, but three quarters of the registers still arrive after 300 ps before any balancing, so the plan's insertion needs a shallower tree, not only less padding. Aiming at the median and moving late branches up a level made the tree worse. None of the trials is in the flow yet. The same record shows that the 4,107 hold buffers on input ports (of 6,005 in all after the tree) come from the 5% derates on the two clock paths of each input, its reference register's and its port register's, which share no credit; about 36 ps at FF is needed on every input. Hold repair now may use the HB delay cells, which took the count after the tree from 5,992 to 3,052 cells at the same slack; no run has been routed with them.
 - Clock insertion is 396 ps on average and up to 436 ps against the plan's 300 ps on the final database, and the registers' skew is 64.9 ps at SS and 46.3 ps at FF against 40 ps (route-7, extracted; route-6 had 38.8 and 29.0 ps estimated from placement). The project's clock check fails on both. The late clock also sets the size of the input paths' hold repair. Port-register skew against the 30 ps that the port budgets allow has not been measured since the RwD gate was split.
 - The reduced revision: at the placer's target density of 0.60 it missed setup by 317.1 ps at placement, because the placer raised the target to the uniform density of 0.63 and had no room left to pull paths together. At 0.68 it places at +42.2 ps, and its tree and repair end at +14.3 ps and +10.0 ps, but its global route after the tree left 4,804 overflow, almost all of it within 20 um of the west edge and below y = 60 um, where the link's buses, the metadata macro's pins and the input hold buffers meet (`runs/route-7.rst`). The floorplan of the west end of the band needs more room in both revisions. With route-9's grid, the reduced revision's global route at placement ended without overflow, but after the tree its route was still congested after 30 rounds and began dropping the clock rule from trunk nets (``GRT-0273``); it had not ended at this commit and has no overflow figure.
 - Mutant survivors: two. Number 8 inverts a clock gate's test enable on one data lane of the DRS port, which changes `s2m_drs_data` only while `s2m_drs_valid` is low, and the interface specification gives no rule for the data while valid is low. Number 14 inverts bit 0 of the `SLOT_FREE` written by the `default` arm of snoop slot 5's state in `rtl/trk_snoop.sv`. It is equivalent: that arm is taken only for codes 6 and 7, the reset writes `SLOT_FREE` at every reset edge ahead of the case, and every arm writes one of the six codes, so the state never holds 6 or 7 after a reset. The mutant check's proof does not finish on the whole design, so it stays listed. Number 100, which took the reset out of slot 6's write from `SLOT_WAIT_CHANNEL` to `SLOT_WAIT_ENTRY`, is caught by `test=reset_core`, which now resets the core for a single edge in `test_mode` as a write that every snoop slot waits for is allocated.
