@@ -38,8 +38,20 @@ foreach inst [$block getInsts] {
 }
 puts "register-file clock pins held off the tree: [llength $macro_pins]"
 
+# clock gates and tree buffers in SLVT
+# On route-9's placement (runs/tree-1.rst, trial A) SLVT tree buffers and ICGx2
+# gates in SLVT moved every register's arrival about 45 ps earlier; gates split at
+# 48 registers into groups of 32 (trial C) saved 13 ps more and left 1,178 delay
+# buffers after the balancing where route-9's tree had 1,826. The few hundred cells
+# add well under a point to the SLVT share.
+set db [ord::get_db]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] == "ICGx1_ASAP7_75t_L"} {
+    $inst swapMaster [$db findMaster ICGx2_ASAP7_75t_SL]
+  }
+}
 source $::env(FLOW_DIR)/gate_split.tcl
-split_clock_gates $block 128 64
+split_clock_gates $block 48 32
 join_fence
 detailed_placement
 check_placement -verbose
@@ -52,8 +64,8 @@ check_placement -verbose
 # 514 ps with a median of 376 ps, and the leaf balancing below lifts the early
 # branches instead.
 set_routing_layers -signal M2-M7 -clock M5-M7
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load \
   -no_insertion_delay
 
@@ -106,7 +118,7 @@ proc register_leaves {net} {
 }
 
 set db [ord::get_db]
-set macro_buffer [$db findMaster BUFx8_ASAP7_75t_L]
+set macro_buffer [$db findMaster BUFx8_ASAP7_75t_SL]
 foreach entry $macro_pins {
   lassign $entry iterm net_name
   set macro [$iterm getInst]
@@ -388,6 +400,9 @@ for {set round 1} {$round <= 8} {incr round} {
     # would otherwise raise it round by round
     if {$round == 1} {
       set target($clock_name) [lindex $sorted [expr {int(0.9 * ([llength $sorted] - 1))}]]
+      foreach share {0.1 0.25 0.5 0.75 0.9} {
+        puts [format "%s share %.2f: %.1f ps" $clock_name $share [lindex $sorted [expr {int($share * ([llength $sorted] - 1))}]]]
+      }
     }
     puts [format "round %d, %s: %d registers, leaf means %.1f to %.1f ps, target %.1f ps" $round $clock_name \
       [llength $sorted] [lindex $sorted 0] [lindex $sorted end] $target($clock_name)]
