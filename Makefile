@@ -12,9 +12,7 @@ all: place
 include flow/synth/synth.mk
 
 # the base revision places the netlist that synth.mk makes, by the same relative name
-ifneq ($(VARIANT),reduced)
 NETLIST ?= build/synth/trk.synth.v
-endif
 include flow/pnr/pnr.mk
 include scripts/checks.mk
 include flow/views/views.mk

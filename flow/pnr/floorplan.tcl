@@ -1,6 +1,5 @@
 set start [clock seconds]
 set platform $::env(PLATFORM_DIR)
-set revision $::env(REVISION)
 set out $::env(OUT_DIR)
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -98,22 +97,11 @@ set notch_height [expr {$die_height - $band}]
 set notch_width [snap_near [expr {$notch_fraction * $die_width * $die_height / $notch_height}] $site_width]
 set notch_x [expr {$die_width - $notch_width}]
 
-# the reduced revision keeps the base outline and gives up the strip
-if {$revision == "reduced"} {
-  set base_record [open $::env(BASE_OUTLINE)]
-  while {[gets $base_record line] >= 0} {
-    set base([lindex $line 0]) [lindex $line 1]
-  }
-  close $base_record
-  foreach key {die_width die_height notch_width notch_height band strip write_row_y read_row_y macro_pitch} {
-    set $key $base($key)
-  }
-  set notch_x [expr {$die_width - $notch_width}]
-  set core_width [expr {$die_width - 2 * $margin}]
-  set core_height [expr {$die_height - 2 * $margin}]
-  set die_y $strip
-} else {
-  set die_y 0.0
+set die_y 0.0
+
+# revision ECO
+if {$::env(FLOORPLAN_ECO) != ""} {
+  source $::env(FLOORPLAN_ECO)
 }
 
 set placeable [expr {$core_width * ($die_height - $die_y - 2 * $margin) - $notch_width * $notch_height - $halo_area}]
@@ -133,9 +121,9 @@ set tech [$db getTech]
 $block setMinRoutingLayer [[$tech findLayer M2] getRoutingLevel]
 $block setMaxRoutingLayer [[$tech findLayer M7] getRoutingLevel]
 
-# tracks from the base origin
-# make_tracks counts offsets from the die's lower edge, so the reduced die, which
-# starts at y = s, shifts each y offset back by s to keep every track in place.
+# tracks from the frame origin
+# make_tracks counts offsets from the die's lower edge, so a die that starts above
+# y = 0 takes each y offset back by die_y to keep every track on the frame's grid.
 proc track_offset {offset pitch} {
   global die_y
   set shifted [expr {fmod($offset - $die_y, $pitch)}]

@@ -138,11 +138,10 @@ repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
 set notch_blockage [lindex [$block getBlockages] 0]
 set notch_box [list [$notch xMin] [$notch yMin] [$notch xMax] [$notch yMax]]
 odb::dbBlockage_destroy $notch_blockage
-# The reduced outline leaves the cells outside the CAM fence less room. At 0.60 the
-# placer raised its target to the uniform density of 0.63 (GPL-0302), which left no
-# room to pull the ingress-to-table paths together: setup -317.1 ps and global-route
-# overflow 143 at placement, against +27.4 ps and 1 at 0.68.
-set density [expr {$::env(REVISION) == "reduced" ? 0.68 : 0.60}]
+set density 0.60
+if {$::env(PLACE_ECO) != ""} {
+  source $::env(PLACE_ECO)
+}
 global_placement -timing_driven -routability_driven -density $density
 odb::dbBlockage_create $block {*}$notch_box
 

@@ -15,18 +15,28 @@ base := $(PNR_BUILD)/base
 
 SDC ?= $(root)/constraints/func.sdc
 SHIFT_SDC ?= $(root)/constraints/shift.sdc
-ifeq ($(VARIANT),reduced)
-NETLIST ?= $(base)/trk.scan.v
-else
-NETLIST ?= $(root)/build/synth/trk.synth.v
+
+# revision ECO
+# Any revision but the base is an ECO in eco/. It sets its own netlist and place
+# input, and may add a script and inputs to the floorplan and place stages.
+floorplan_eco :=
+floorplan_inputs :=
+place_eco :=
+place_input := 2_4_scan.odb
+place_upstream := $(out)/scan.sha
+ifneq ($(VARIANT),base)
+include $(root)/eco/$(VARIANT).mk
 endif
+NETLIST ?= $(root)/build/synth/trk.synth.v
 
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export FLOW_DIR := $(flow)
 export OUT_DIR := $(out)
 export REVISION := $(VARIANT)
+export FLOORPLAN_ECO := $(floorplan_eco)
+export PLACE_ECO := $(place_eco)
+export PLACE_INPUT := $(place_input)
 export THREADS NETLIST SDC SHIFT_SDC
-export BASE_OUTLINE := $(base)/outline.txt
 
 space := $(subst ,, )
 comma := ,
@@ -50,23 +60,11 @@ define run
 	@! grep -E '^\[WARNING STA-[0-9]+\] .*not found' $(out)/$(1).log
 endef
 
-ifeq ($(VARIANT),reduced)
-floorplan_inputs := $(NETLIST) $(BASE_OUTLINE)
-$(out)/floorplan.sha: $(NETLIST) $(BASE_OUTLINE)
-place_input := 2_3_pins.odb
-place_upstream := $(out)/pins.sha
-else
-floorplan_inputs := $(NETLIST)
-place_input := 2_4_scan.odb
-place_upstream := $(out)/scan.sha
-endif
-export PLACE_INPUT := $(place_input)
-
-$(eval $(call stamp,floorplan,$(common) $(flow)/floorplan.tcl $(flow)/macros.tcl $(floorplan_inputs) $(SDC)))
+$(eval $(call stamp,floorplan,$(common) $(flow)/floorplan.tcl $(flow)/macros.tcl $(NETLIST) $(SDC) $(floorplan_eco) $(floorplan_inputs)))
 $(eval $(call stamp,pdn,$(out)/floorplan.sha $(common) $(flow)/pdn.tcl))
 $(eval $(call stamp,pins,$(out)/pdn.sha $(flow)/pins.tcl))
 $(eval $(call stamp,scan,$(out)/pins.sha $(flow)/scan.tcl $(flow)/clock_tracing.tcl))
-$(eval $(call stamp,place,$(place_upstream) $(common) $(flow)/place.tcl $(SDC)))
+$(eval $(call stamp,place,$(place_upstream) $(common) $(flow)/place.tcl $(SDC) $(place_eco)))
 $(eval $(call stamp,groute,$(out)/place.sha $(common) $(flow)/groute.tcl $(flow)/band_use.py $(flow)/layout_image.py))
 $(eval $(call stamp,facts,$(out)/place.sha $(flow)/facts.tcl $(flow)/clock_tracing.tcl))
 $(eval $(call stamp,cts,$(out)/place.sha $(common) $(flow)/fence.tcl $(flow)/clock_tracing.tcl $(flow)/scan_order.tcl $(flow)/gate_split.tcl $(flow)/clock_split.tcl $(flow)/cts.tcl $(SDC)))
@@ -157,9 +155,6 @@ $(out)/congestion.rpt: $(out)/groute.sha $(out)/3_place.odb
 
 $(out)/facts.json: $(out)/facts.sha $(out)/3_place.odb
 	$(call run,facts)
-
-$(base)/outline.txt $(base)/trk.scan.v:
-	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) VARIANT=base THREADS=$(THREADS) $(base)/2_4_scan.odb
 
 .PHONY: floorplan pdn pins scan place groute floorplan-facts check check-case cts route eco final gds routed-image FORCE
 floorplan: $(out)/2_1_floorplan.odb
