@@ -4,8 +4,10 @@ SHELL := /bin/bash
 THREADS ?= 8
 VARIANT ?= base
 SIGNOFF_CONFIG := signoff/trk.toml
+revision_config_base := signoff/trk.toml
+revision_config_reduced := signoff/trk_reduced.toml
 
-.PHONY: all ci bench mutants early check-floorplan model-test model signoff clean
+.PHONY: all ci bench mutants early check-floorplan model-test model signoff signoff-revision clean
 
 all: place
 
@@ -26,7 +28,7 @@ mutants:
 
 # constraints and taps on the placed database
 early: place
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) --early build/pnr/$(VARIANT)/3_place.odb -j $(THREADS) --out build/signoff-early-$(VARIANT)
+	signoff run $(revision_config_$(VARIANT)) --early build/pnr/$(VARIANT)/3_place.odb -j $(THREADS) --out build/signoff-early-$(VARIANT)
 
 # floorplan and scan targets on the placed database, and the same check on a bad case
 check-floorplan: check check-case
@@ -41,14 +43,23 @@ model:
 
 ci: mutants model-test place early check-floorplan
 
-# whole sign-off run of the routed design, then the project's own checks and their bad cases
-# Every step runs even when an earlier one fails, and the target fails if any did.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv.
-signoff: gds
+# whole sign-off of both revisions, the pin comparison of their final databases, and the bad cases
+# Every step runs even when an earlier one fails, and the target fails if any did. The
+# reduced revision starts from the base's scan netlist and is compared with the base's
+# final database, so the base goes first. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+signoff:
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) signoff-revision VARIANT=base THREADS=$(THREADS) || status=1; \
+	$(MAKE) signoff-revision VARIANT=reduced THREADS=$(THREADS) || status=1; \
+	$(MAKE) -k check-pins own-checks-cases THREADS=$(THREADS) || status=1; \
+	exit $$status
+
+# one revision to GDS, its sign-off run and the project's own checks
+signoff-revision:
+	status=0; \
+	$(MAKE) gds VARIANT=$(VARIANT) THREADS=$(THREADS) || status=1; \
+	signoff run $(revision_config_$(VARIANT)) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks VARIANT=$(VARIANT) THREADS=$(THREADS) BENCH_REPORT=build/signoff/trk-$(VARIANT)/report.json || status=1; \
-	$(MAKE) -k own-checks-cases THREADS=$(THREADS) || status=1; \
 	exit $$status
 
 clean:
