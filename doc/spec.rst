@@ -721,9 +721,17 @@ layers, and south pins keep their order on the new south edge.
 The reduced revision keeps the base's coordinate frame, so pin coordinates
 compare directly. Its routing tracks and strap offsets are set from the
 base's origin, not from its own lower edge, so every fixed pin stays on a
-track and clear of the straps. Its sign-off configuration has a ``[frozen]``
-table and its own outline goal, and a script shows that no west, east or
-notch pin has moved.
+track and clear of the straps.
+
+It is made as an ECO on the base's flow. The base's stage scripts run
+unchanged, and the scripts in ``eco/`` take the base's recorded outline less
+the strip at the floorplan and raise the placer's target density from 0.60 to
+0.68, because the smaller outline leaves the cells outside the CAM fence less
+room. The frozen netlist is stitched already, so the scan stage is skipped.
+Its own sign-off configuration includes the same limits. Its ``[frozen]``
+table keeps the logic and the pin order of every edge against the base's
+final database, and its die area goal is 32,980.8 um2 (185.922 x 177.390 um).
+A script shows that no west, east or notch pin has moved.
 
 Verification
 ------------
