@@ -727,7 +727,9 @@ It is made as an ECO on the base's flow. The base's stage scripts run
 unchanged, and the scripts in ``eco/`` take the base's recorded outline less
 the strip at the floorplan and raise the placer's target density from 0.60 to
 0.68, because the smaller outline leaves the cells outside the CAM fence less
-room. The frozen netlist is stitched already, so the scan stage is skipped.
+room. The frozen netlist is stitched already, so the scan stage is skipped,
+and at the tree stage the chains take the order that the base's tree stage
+gave them rather than an order by the reduced revision's own clock leaves.
 Its own sign-off configuration includes the same limits. Its ``[frozen]``
 table keeps the logic and the pin order of every edge against the base's
 final database, and its die area goal is 32,980.8 um2 (185.922 x 177.390 um).

@@ -70,7 +70,11 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL \
   -no_insertion_delay
 
 source $::env(FLOW_DIR)/scan_order.tcl
-order_scan_by_leaf $block $out
+if {$::env(SCAN_ORDER) != ""} {
+  order_scan_as $block $::env(SCAN_ORDER) $out
+} else {
+  order_scan_by_leaf $block $out
+}
 
 # register-file clock pins on their own leaf buffers
 # A register file's clock pins load 25 fF each, which slows any leaf of the register

@@ -22,6 +22,7 @@ SHIFT_SDC ?= $(root)/constraints/shift.sdc
 floorplan_eco :=
 floorplan_inputs :=
 place_eco :=
+scan_order :=
 place_input := 2_4_scan.odb
 place_upstream := $(out)/scan.sha
 ifneq ($(VARIANT),base)
@@ -35,6 +36,7 @@ export OUT_DIR := $(out)
 export REVISION := $(VARIANT)
 export FLOORPLAN_ECO := $(floorplan_eco)
 export PLACE_ECO := $(place_eco)
+export SCAN_ORDER := $(scan_order)
 export PLACE_INPUT := $(place_input)
 export THREADS NETLIST SDC SHIFT_SDC
 
@@ -67,7 +69,7 @@ $(eval $(call stamp,scan,$(out)/pins.sha $(flow)/scan.tcl $(flow)/clock_tracing.
 $(eval $(call stamp,place,$(place_upstream) $(common) $(flow)/place.tcl $(SDC) $(place_eco)))
 $(eval $(call stamp,groute,$(out)/place.sha $(common) $(flow)/groute.tcl $(flow)/band_use.py $(flow)/layout_image.py))
 $(eval $(call stamp,facts,$(out)/place.sha $(flow)/facts.tcl $(flow)/clock_tracing.tcl))
-$(eval $(call stamp,cts,$(out)/place.sha $(common) $(flow)/fence.tcl $(flow)/clock_tracing.tcl $(flow)/scan_order.tcl $(flow)/gate_split.tcl $(flow)/clock_split.tcl $(flow)/cts.tcl $(SDC)))
+$(eval $(call stamp,cts,$(out)/place.sha $(common) $(flow)/fence.tcl $(flow)/clock_tracing.tcl $(flow)/scan_order.tcl $(flow)/gate_split.tcl $(flow)/clock_split.tcl $(flow)/cts.tcl $(SDC) $(scan_order)))
 $(eval $(call stamp,cts_repair,$(out)/cts.sha $(common) $(flow)/fence.tcl $(flow)/cts_repair.tcl $(SDC)))
 $(eval $(call stamp,shift,$(out)/cts_repair.sha $(common) $(flow)/fence.tcl $(flow)/shift_hold.tcl $(SHIFT_SDC)))
 $(eval $(call stamp,route_global,$(out)/shift.sha $(common) $(flow)/fence.tcl $(flow)/route_global.tcl $(SDC)))

@@ -71,6 +71,54 @@ proc drives_through_buffers {net inst} {
   return 0
 }
 
+proc stitch_chain {chain first_net ordered driver order_file} {
+  # reconnect the scan inputs in the given order and count the hops between leaves
+  set source $first_net
+  set position 0
+  set previous ""
+  set hops 0
+  foreach flop $ordered {
+    set si [$flop findITerm SI]
+    if {[$si getNet] != $source} {
+      $si disconnect
+      $si connect $source
+    }
+    set source [[$flop findITerm QN] getNet]
+    set leaf [[[$flop findITerm CLK] getNet] getName]
+    if {$previous != "" && $leaf != $previous} {
+      incr hops
+    }
+    set previous $leaf
+    puts $order_file "$chain $position [string map {\\ {}} [$flop getName]]"
+    incr position
+  }
+  set a [$driver findITerm A]
+  $a disconnect
+  $a connect $source
+  if {[regexp {_sync[./\\]+first_stage} [[lindex $ordered end] getName]]} {
+    error "chain $chain ends on a synchronizer's first stage"
+  }
+  return $hops
+}
+
+proc remove_unloaded_buffers {block} {
+  # buffers left without loads on the old scan paths
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net != "NULL" && [llength [$net getITerms]] == 1 && [$net getBTerms] == {}} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+  return $removed
+}
+
 proc order_scan_by_leaf {block out} {
   set order_file [open $out/chain_order_leaf.txt w]
   set total_before 0
@@ -121,50 +169,51 @@ proc order_scan_by_leaf {block out} {
     if {[llength $ordered] != [llength $flops]} {
       error "chain $chain: reordering lost flops"
     }
-    # reconnect the scan inputs
-    set source $first_net
-    set position 0
-    set previous ""
-    set after 0
-    foreach flop $ordered {
-      set si [$flop findITerm SI]
-      if {[$si getNet] != $source} {
-        $si disconnect
-        $si connect $source
-      }
-      set source [[$flop findITerm QN] getNet]
-      set leaf [[[$flop findITerm CLK] getNet] getName]
-      if {$previous != "" && $leaf != $previous} {
-        incr after
-      }
-      set previous $leaf
-      puts $order_file "$chain $position [string map {\\ {}} [$flop getName]]"
-      incr position
-    }
-    set a [$driver findITerm A]
-    $a disconnect
-    $a connect $source
-    if {[regexp {_sync[./\\]+first_stage} [[lindex $ordered end] getName]]} {
-      error "chain $chain ends on a synchronizer's first stage"
-    }
+    set after [stitch_chain $chain $first_net $ordered $driver $order_file]
     puts "scan chain $chain: [llength $ordered] flops, hops between leaves $before -> $after"
     incr total_before $before
     incr total_after $after
   }
   close $order_file
-  # buffers left without loads on the old scan paths
-  set removed 0
-  foreach inst [$block getInsts] {
-    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
-      continue
-    }
-    set output [$inst findITerm Y]
-    set net [$output getNet]
-    if {$net != "NULL" && [llength [$net getITerms]] == 1 && [$net getBTerms] == {}} {
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $net
-      incr removed
-    }
-  }
+  set removed [remove_unloaded_buffers $block]
   puts "scan hops between leaves: $total_before -> $total_after; buffers left without loads removed: $removed"
+}
+
+# scan order of another database
+# A revision that keeps the base's frozen netlist takes the base's chains as they
+# were ordered at its clock tree, flop for flop, whatever its own leaves are.
+proc order_scan_as {block order_path out} {
+  set order [open $order_path]
+  array set listed {}
+  while {[gets $order line] >= 0} {
+    lassign $line chain position name
+    lappend listed($chain) $name
+  }
+  close $order
+  set order_file [open $out/chain_order_leaf.txt w]
+  set total 0
+  for {set chain 0} {$chain < 16} {incr chain} {
+    lassign [scan_chain_flops $block $chain] first_net flops
+    set driver [$block findInst scan_out_driver_$chain]
+    if {$driver == "NULL"} {
+      error "chain $chain: no scan_out_driver_$chain"
+    }
+    array unset by_name
+    foreach flop $flops {
+      set by_name([string map {\\ {}} [$flop getName]]) $flop
+    }
+    if {![info exists listed($chain)] || [lsort $listed($chain)] != [lsort [array names by_name]]} {
+      error "chain $chain: its flops differ from the listed order"
+    }
+    set ordered {}
+    foreach name $listed($chain) {
+      lappend ordered $by_name($name)
+    }
+    set hops [stitch_chain $chain $first_net $ordered $driver $order_file]
+    puts "scan chain $chain: [llength $ordered] flops in the listed order, hops between leaves $hops"
+    incr total $hops
+  }
+  close $order_file
+  set removed [remove_unloaded_buffers $block]
+  puts "scan hops between leaves: $total; buffers left without loads removed: $removed"
 }

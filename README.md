@@ -61,7 +61,7 @@ Figures are from the commit that last changed this file and the runs named; run 
 - The interface specification leaves some bounds unstated (priority between NDR sources, how often an entry can be passed by other lines, BISnp delay under load, allocation to `mc_req_valid` for a released Req); the bench applies its own stated assumptions there.
 - A floorplan choice is to be kept only when its gain exceeds the spread of three perturbed runs (*Revisiting Inherent Noise Floors for Interconnect Prediction*, sections 3 and 5). A second measure on route-9's flow (control, rename, a dealt-out permutation of the gates' names, and a 1.7 um shift of the metadata macro) moved wirelength and HPWL by under 1%, band use by under 3 points, and setup slack at placement by up to 69 ps. Earlier, two perturbed runs and a control finished at placement (`runs/noise.rst`); the netlist shuffle reached the database unchanged, since OpenROAD orders instances by name, and the rename run was stopped unfinished, so the spread rests on fewer perturbations than the rule asks and on placement only. A repeat on identical input moved 78 instances in legalization, so runs are not exactly repeatable even at one thread count.
 - The misses of route-8's sign-off run, each in `signoff/pending`: hold (-18.2 ps at FF), slew (60 pins at SS, 21 at FF), clock slew at TT (151 pins, the second level of gated subtrees whose registers lie up to 70 um apart), IR drop (VDD 3.96%, VSS 4.26% at the east edge, where only the M1 rails carry the current; M2 rails halved it in an analysis at placement, not yet routed) and DRC V1.S.3 (95 pairs, strap vias beside signal vias, not analysed). The project's own checks have not been run on route-8's database.
-- The reduced revision's `[frozen]` table keeps `logic` against the base's final database, and that item compares every flop's scan input, since the scan flop's next state includes `SI` and the table cannot hold `scan_en` at 0. The clock tree stage of each revision reorders the chains by its own leaves, so the reduced revision will fail the item unless it takes the base's final chain order. On the reduced pin database the table passed against the base's scan database (0 changes in logic and pin order), and failed with 2 changes once two scan inputs were swapped.
+- The reduced revision's `[frozen]` table keeps `logic` against the base's final database, and that item compares every flop's scan input, since the scan flop's next state includes `SI` and the table cannot hold `scan_en` at 0. The reduced revision's tree stage therefore takes the base's chain order from the base's tree stage (`chain_order_leaf.txt`) instead of ordering by its own leaves; applied to route-9's placed database, that order was reproduced flop for flop, and a list with one flop moved to another chain stopped the stage. No reduced database has reached the tree stage with it. On the reduced pin database the table passed against the base's scan database (0 changes in logic and pin order), and failed with 2 changes once two scan inputs were swapped.
 - The pin comparison between the revisions (`scripts/check_pins.py`, `make check-pins`, failing on a table with one west pin moved by a track in `make case-pins`) passes on the pin-stage databases of both revisions (route-9 and its reduced run) and has not run on final databases, since the reduced revision has none.
 - The RTL check's proof is partial: 7,764 of 47,082 compare points rest on random runs, and 535 registers behind the four listed ones never changed in those runs. A full proof needs the merged registers removed from the RTL, which is frozen, and synthesis without its FSM recoding.
 
