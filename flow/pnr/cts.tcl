@@ -51,23 +51,23 @@ foreach inst [$block getInsts] {
   }
 }
 source $::env(FLOW_DIR)/gate_split.tcl
-split_clock_gates $block 48 32
+split_clock_gates $block 48 32 50.0
+buffer_clock_gates $block BUFx16f_ASAP7_75t_SL
 join_fence
 detailed_placement
 check_placement -verbose
 
 # clock tree
-# The tree builder's own latency balancing delays the whole tree to the latest
-# gated branch: in the tree of route-1 it put 66 delay buffers near the root (220
-# ps ahead of the ungated registers alone) and the registers' arrivals spanned 437
-# to 512 ps at SS. Built without it (-no_insertion_delay), the arrivals span 258 to
-# 514 ps with a median of 376 ps, and the leaf balancing below lifts the early
-# branches instead.
+# Only the two clock roots are listed, so the builder leaves the nets under the gates
+# as they are. With its insertion delay on, it clocks the gates from a tree of their
+# own, up to four gates a leaf, and pads the ungated registers' tree to match. In
+# route-1 that padding followed gated trees of two levels and delayed the whole tree;
+# behind one buffer a gate, it takes two buffers on the ungated side.
 set_routing_layers -signal M2-M7 -clock M5-M7
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load \
-  -no_insertion_delay
+  -clk_nets {clk reg_clk} -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+  -dont_use_dummy_load
 
 source $::env(FLOW_DIR)/scan_order.tcl
 order_scan_by_leaf $block $out

@@ -10,29 +10,35 @@
 # gate of more than 16 registers (route-4) brought the registers' skew to 40 ps
 # but added 2,200 clock buffers and more than doubled the overflow at the west
 # end of the band, because the response store's entries stay spread however their
-# gates are cut.
+# gates are cut. Since each gate now drives its registers through a single buffer,
+# a gate is also copied when its registers' box is more than 50 um in half-perimeter.
+# On route-9's placement 166 gates spread their registers over more than 60 um,
+# mostly response store entries and table attributes, and one buffer at their centre
+# reached them with slews of up to 145 ps.
 
-proc split_groups {sinks limit} {
+proc sink_span {sinks} {
+  # half-perimeter of the box around a list of {iterm x y}, in database units
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+proc split_groups {sinks limit {span 1e18}} {
   # recursive halving of a list of {iterm x y} by location
-  if {[llength $sinks] <= $limit} {
+  lassign [sink_span $sinks] dx dy
+  if {[llength $sinks] <= $limit && ($dx + $dy <= $span || [llength $sinks] < 2)} {
     return [list $sinks]
   }
-  set xs {}
-  set ys {}
-  foreach sink $sinks {
-    lappend xs [lindex $sink 1]
-    lappend ys [lindex $sink 2]
-  }
-  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set index [expr {$dx >= $dy ? 1 : 2}]
   set sorted [lsort -integer -index $index $sinks]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [split_groups [lrange $sorted $half end] $limit]]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_groups [lrange $sorted $half end] $limit $span]]
 }
 
-proc split_clock_gates {block threshold limit} {
+proc split_clock_gates {block threshold limit span} {
+  set span_dbu [expr {$span * [$block getDbUnitsPerMicron]}]
   set gates {}
   foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -55,10 +61,14 @@ proc split_clock_gates {block threshold limit} {
       }
       lappend sinks [list $iterm $x $y]
     }
-    if {[llength $sinks] <= $threshold} {
+    if {$sinks == {}} {
       continue
     }
-    set groups [split_groups $sinks $limit]
+    lassign [sink_span $sinks] dx dy
+    if {[llength $sinks] <= $threshold && $dx + $dy <= $span_dbu} {
+      continue
+    }
+    set groups [split_groups $sinks $limit $span_dbu]
     set number 0
     foreach group $groups {
       set sx 0.0
@@ -95,4 +105,50 @@ proc split_clock_gates {block threshold limit} {
     incr split
   }
   puts "clock gates split by location: $split gates, $copies copies"
+}
+
+# one buffer under each clock gate
+# Built by the tree builder, each gate's tree had two levels of BUFx12 under the gate
+# for 32 registers. A single BUFx16f at the registers' centre drives them in one
+# level, once the gates are cut by span as well as by count.
+proc buffer_clock_gates {block master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set count 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set net [[$gate findITerm GCLK] getNet]
+    set loads {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      lappend loads $iterm
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    if {$loads == {}} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block $master clkbuf_gate_$count]
+    set leaf_net [odb::dbNet_create $block clknet_gate_$count]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf_net
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    $buffer setLocation [expr {round($sum_x / [llength $loads])}] [expr {round($sum_y / [llength $loads])}]
+    $buffer setPlacementStatus PLACED
+    incr count
+  }
+  puts "buffers under clock gates: $count"
 }
