@@ -69,6 +69,71 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL \
   -clk_nets {clk reg_clk} -sink_clustering_enable -repair_clock_nets -apply_ndr none \
   -dont_use_dummy_load
 
+# one level out of the top of the tree
+# The builder's root sits in the middle of the die and drives the gates' tree through
+# two buffers of fanout three. The root is made a BUFx16f and drives their loads
+# itself. The ungated registers' tree hangs on the clock port behind a chain of
+# single-load buffers that the builder added to match the gates' tree, and that chain
+# gives up one buffer for the level taken out. On route-9's placement this took 18 ps
+# off the registers' mean arrival after the balancing.
+proc buffer_loads {net} {
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      lappend buffers [$iterm getInst]
+    }
+  }
+  return $buffers
+}
+
+proc load_pins {inst} {
+  set loads {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc remove_buffer {inst} {
+  set feed [[$inst findITerm A] getNet]
+  set net [[$inst findITerm Y] getNet]
+  set loads [load_pins $inst]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  foreach iterm $loads {
+    $iterm connect $feed
+  }
+}
+
+set root ""
+set chain ""
+foreach buffer [buffer_loads [[$block findBTerm clk] getNet]] {
+  if {[llength [load_pins $buffer]] > 1} {
+    set root $buffer
+  } else {
+    set chain $buffer
+  }
+}
+if {$root == ""} {
+  error "no root buffer on clk"
+}
+$root swapMaster [$db findMaster BUFx16f_ASAP7_75t_SL]
+set removed [buffer_loads [[$root findITerm Y] getNet]]
+foreach buffer $removed {
+  remove_buffer $buffer
+}
+puts "buffers below the clk root removed: [llength $removed]"
+# the chain keeps its first buffer, so that the port's wire stays short
+if {$chain != ""} {
+  set next [buffer_loads [[$chain findITerm Y] getNet]]
+  if {[llength $next] == 1 && [llength [load_pins $next]] == 1} {
+    puts "buffer removed from the registers' chain: [$next getName]"
+    remove_buffer $next
+  }
+}
+
 source $::env(FLOW_DIR)/scan_order.tcl
 order_scan_by_leaf $block $out
 
