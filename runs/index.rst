@@ -207,5 +207,6 @@ whole sign-off run, the ECO stage, and the reduced revision's density and
 congestion) and ``route-8.rst`` (the grid fix and the wire estimate at
 global route, routed clean, and its whole sign-off run), ``route-9.rst``
 (M2 rails, leaf-net splits and scan-input hold, to global route) and
-``tree-1.rst`` (clock tree trials and the input ports' hold buffers), with
-excerpts in the folders of the same names.
+``tree-1.rst`` (clock tree trials and the input ports' hold buffers) and
+``tree-2.rst`` (one buffer under each gate, the gates' own tree and a level
+out of the top), with excerpts in the folders of the same names.

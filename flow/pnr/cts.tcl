@@ -239,8 +239,8 @@ check_placement -verbose
 global_connect
 
 # leaf balancing
-# The tree builder, run without its own latency balancing, clocks the ungated
-# registers about 110 ps before the gated ones. Each round measures the mean arrival
+# The tree builder balances the gates' tree against the ungated registers' tree only
+# coarsely, and its leaves spread by about 50 ps. Each round measures the mean arrival
 # at the sinks of every leaf net and sets a target for each clock: the 90th
 # percentile of its registers, each leaf weighted by its register count. A register
 # file's leaf aims 40 ps earlier: its inputs need 50 ps of hold, and its outputs
