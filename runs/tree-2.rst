@@ -90,7 +90,9 @@ worst clock-pin slew, TT/SS (ps)  55.7/59.5        not measured     not measured
 D and D2 put one buffer under each 32 registers of a gate (544 buffers), not
 one under each gate. The flow now builds G (commits a26c7ce for E and
 7376cd5 for the top level). Its registers meet the plan's 300 ps and 40 ps
-at SS on placement wires, with 1,134 fewer delay buffers than C. The SLVT
+at SS on placement wires, with 1,134 fewer delay buffers than C. The tree
+stage of commit 9679721, run again the same way, gave 259.1 to 287.7 ps
+(mean 269.6) with 196 delay buffers. The SLVT
 share went from 11.0% to 11.6% of the standard cells, since the 741 new gate
 copies are SLVT.
 
