@@ -51,23 +51,88 @@ foreach inst [$block getInsts] {
   }
 }
 source $::env(FLOW_DIR)/gate_split.tcl
-split_clock_gates $block 48 32
+split_clock_gates $block 48 32 50.0
+buffer_clock_gates $block BUFx16f_ASAP7_75t_SL
 join_fence
 detailed_placement
 check_placement -verbose
 
 # clock tree
-# The tree builder's own latency balancing delays the whole tree to the latest
-# gated branch: in the tree of route-1 it put 66 delay buffers near the root (220
-# ps ahead of the ungated registers alone) and the registers' arrivals spanned 437
-# to 512 ps at SS. Built without it (-no_insertion_delay), the arrivals span 258 to
-# 514 ps with a median of 376 ps, and the leaf balancing below lifts the early
-# branches instead.
+# Only the two clock roots are listed, so the builder leaves the nets under the gates
+# as they are. With its insertion delay on, it clocks the gates from a tree of their
+# own, up to four gates a leaf, and pads the ungated registers' tree to match. In
+# route-1 that padding followed gated trees of two levels and delayed the whole tree;
+# behind one buffer a gate, it takes two buffers on the ungated side.
 set_routing_layers -signal M2-M7 -clock M5-M7
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load \
-  -no_insertion_delay
+  -clk_nets {clk reg_clk} -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+  -dont_use_dummy_load
+
+# one level out of the top of the tree
+# The builder's root sits in the middle of the die and drives the gates' tree through
+# two buffers of fanout three. The root is made a BUFx16f and drives their loads
+# itself. The ungated registers' tree hangs on the clock port behind a chain of
+# single-load buffers that the builder added to match the gates' tree, and that chain
+# gives up one buffer for the level taken out. On route-9's placement this took 18 ps
+# off the registers' mean arrival after the balancing.
+proc buffer_loads {net} {
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      lappend buffers [$iterm getInst]
+    }
+  }
+  return $buffers
+}
+
+proc load_pins {inst} {
+  set loads {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc remove_buffer {inst} {
+  set feed [[$inst findITerm A] getNet]
+  set net [[$inst findITerm Y] getNet]
+  set loads [load_pins $inst]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  foreach iterm $loads {
+    $iterm connect $feed
+  }
+}
+
+set root ""
+set chain ""
+foreach buffer [buffer_loads [[$block findBTerm clk] getNet]] {
+  if {[llength [load_pins $buffer]] > 1} {
+    set root $buffer
+  } else {
+    set chain $buffer
+  }
+}
+if {$root == ""} {
+  error "no root buffer on clk"
+}
+$root swapMaster [$db findMaster BUFx16f_ASAP7_75t_SL]
+set removed [buffer_loads [[$root findITerm Y] getNet]]
+foreach buffer $removed {
+  remove_buffer $buffer
+}
+puts "buffers below the clk root removed: [llength $removed]"
+# the chain keeps its first buffer, so that the port's wire stays short
+if {$chain != ""} {
+  set next [buffer_loads [[$chain findITerm Y] getNet]]
+  if {[llength $next] == 1 && [llength [load_pins $next]] == 1} {
+    puts "buffer removed from the registers' chain: [$next getName]"
+    remove_buffer $next
+  }
+}
 
 source $::env(FLOW_DIR)/scan_order.tcl
 if {$::env(SCAN_ORDER) != ""} {
@@ -178,8 +243,8 @@ check_placement -verbose
 global_connect
 
 # leaf balancing
-# The tree builder, run without its own latency balancing, clocks the ungated
-# registers about 110 ps before the gated ones. Each round measures the mean arrival
+# The tree builder balances the gates' tree against the ungated registers' tree only
+# coarsely, and its leaves spread by about 50 ps. Each round measures the mean arrival
 # at the sinks of every leaf net and sets a target for each clock: the 90th
 # percentile of its registers, each leaf weighted by its register count. A register
 # file's leaf aims 40 ps earlier: its inputs need 50 ps of hold, and its outputs
