@@ -451,9 +451,9 @@ every leaf below a net is early, a chain of small buffers goes in front of
 that net's driver, so that a whole early branch is lifted at its root;
 registers that share a leaf net with a clock gate are lifted on their own;
 and a branch late by 25 ps or more is clocked from one level further up. The
-SRAM leaves aim 40 ps before the target, because their inputs need 50 ps of
-hold and had 94 ps or more of setup slack in route-2, while their outputs
-read through 218 ps of access time. The planned insertion delay at SS is at
+SRAM leaves aim at the same target as the registers, so that the skew limit
+holds over every sink, and their inputs take the 50 ps of hold that the
+macros need from delay cells in the channel at each pin edge. The planned insertion delay at SS is at
 most 300 ps and the planned skew at most 40 ps. Port budgets count from the
 mean clock arrival at the registers, so port registers are kept close to that
 mean.

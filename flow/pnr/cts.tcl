@@ -217,7 +217,7 @@ foreach macro [array names by_macro] {
   }
   set feed [[[$best getFirstOutput] getInst] findITerm A]
   set feed_net [$feed getNet]
-  # one level further up, so that the macro can be clocked ahead of the registers
+  # one level further up, so that the balancing lifts it to the target and never finds it late
   set upper [$feed_net getFirstOutput]
   if {$upper != "NULL" && [regexp {^BUF} [[[$upper getInst] getMaster] getName]]} {
     set feed_net [[[$upper getInst] findITerm A] getNet]
@@ -247,9 +247,9 @@ global_connect
 # coarsely, and its leaves spread by about 50 ps. Each round measures the mean arrival
 # at the sinks of every leaf net and sets a target for each clock: the 90th
 # percentile of its registers, each leaf weighted by its register count. A register
-# file's leaf aims 40 ps earlier: its inputs need 50 ps of hold, and its outputs
-# read through 218 ps of access time, while its inputs had 94 ps or more of setup
-# slack in the tree of route-1. The clock network is then walked from the port:
+# file's leaf aims at the same target, so that the skew holds over every sink, and
+# its inputs take their 50 ps of hold from delay cells in the channel at its pin edge.
+# The clock network is then walked from the port:
 # where every leaf below a net is early by at least one step, a chain of small
 # buffers goes in front of that net's driver, so that a whole early branch is lifted
 # at its root and not leaf by leaf. Each buffer adds 20 to 30 ps, and the count is
@@ -274,7 +274,6 @@ foreach pass {1 2} {
 }
 set delay_cell BUFx2_ASAP7_75t_L
 set delay_step 30.0
-set macro_offset 40.0
 set delays 0
 
 proc clock_children {net} {
@@ -481,7 +480,7 @@ for {set round 1} {$round <= 8} {incr round} {
     if {![info exists target($clock_name)]} {
       continue
     }
-    set aim [expr {$target($clock_name) - ($macro_leaf($net) ? $macro_offset : 0.0)}]
+    set aim $target($clock_name)
     # a leaf within 12 ps of its aim counts as on time
     set lead [expr {$aim - $leaf_mean($net)}]
     set leaf_late($net) [expr {-$lead}]
