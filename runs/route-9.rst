@@ -12,8 +12,12 @@ scan input that is fed from a register on another leaf and has less than
 25 ps of hold. The last repair at global route aims 15% under the slew limit
 and 10% under the capacitance limit.
 
-At this commit its detailed route is running, so it has no extracted figure
-and no sign-off run yet.
+Its detailed route was stopped twice. The first attempt reached its 13th
+iteration with 155 violations and ended with the session. The second began
+again from the global-route database, reached 21,753 violations after its
+first iteration, and was stopped in its second so that route-10, which
+carries the same grid and a new tree, had the cores. Route-9 therefore has
+no routed database, extracted figure or sign-off run.
 
 Placement and tree
 ------------------
@@ -67,5 +71,5 @@ so the flow now tells a congested increment by its warning (3f995dc).
 Not run
 -------
 
-Detailed route, extraction, the sign-off run, the ECO and the project's own
-checks on route-9 had not run at this commit.
+Detailed route to the end, extraction, the sign-off run, the ECO and the
+project's own checks never ran on route-9.
