@@ -183,10 +183,22 @@ Liberty             timing abstract at the sign-off corners
 netlist             scan-inserted, as routed
 SPEF                extracted parasitics
 SDC                 constraints by mode (``func``, ``shift``)
-pin order           pin order per edge
+pin order           edge, place along the edge, layer, centre and size of
+                    every signal pin (``trk_pins.txt``)
 Vt mix              measured share of each threshold flavour
 IR drop             measured static drop per rail
 ==================  =========================================================
+
+The pin order file lists the signal pins edge by edge: west, south, east,
+the notch's west-facing edge (``notch_west``) and its south-facing edge
+(``notch_south``). Pins are numbered from 1 along each edge, from south to
+north on the vertical edges and from west to east on the horizontal ones.
+Each line gives the pin's layer and the centre, width and height of its
+shape in microns. Coordinates are in the database frame, which the reduced
+revision shares with the base, so the reduced revision's south pins lie at
+y = 7.56 um and above. The supply pins are the M9 straps of the LEF and are
+not listed. The file is written from the same pin table as the pin
+comparison between the revisions.
 
 Checks beyond sign-off
 ----------------------

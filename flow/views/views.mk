@@ -29,7 +29,8 @@ views_sdcs := $(foreach mode,$(views_modes),$(views_out)/trk_$(mode).sdc)
 # Each session takes THREADS threads, so the views are built one at a time.
 .NOTPARALLEL: views
 .PHONY: views FORCE
-views: $(views_out)/trk.gds $(views_out)/trk.lef $(views_out)/trk.v $(views_spefs) $(views_libs) $(views_sdcs)
+views: $(views_out)/trk.gds $(views_out)/trk.lef $(views_out)/trk.v $(views_spefs) $(views_libs) $(views_sdcs) \
+  $(views_out)/trk_pins.txt
 
 views_openroad := openroad -no_init -no_splash -exit -threads $(THREADS)
 views_env := PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) VIEWS_DIR=$(views_flow) \
@@ -55,6 +56,7 @@ $(eval $(call views_stamp,database,$(VIEWS_ODB)))
 $(eval $(call views_stamp,gds,$(VIEWS_GDS)))
 $(eval $(call views_stamp,lef,$(views_out)/database.sha $(views_flow)/abstract.tcl))
 $(eval $(call views_stamp,netlist,$(views_out)/database.sha $(views_flow)/netlist.tcl))
+$(eval $(call views_stamp,pins,$(views_out)/database.sha $(addprefix $(views_root)/scripts/,pin_table.tcl check_pins.py pin_order.py)))
 $(eval $(call views_stamp,spef,$(views_out)/database.sha $(views_flow)/extraction.tcl $(views_flow)/libraries.tcl \
   $(views_root)/flow/pnr/parasitics.tcl $(PLATFORM_DIR)/rcx_patterns.rules,$(VIEWS_PARASITICS) $(views_corners)))
 $(eval $(call views_stamp,views_sdc,$(views_root)/constraints/func.sdc $(views_signoff_sdc)))
@@ -71,6 +73,10 @@ $(views_out)/trk.lef: $(views_out)/lef.sha
 
 $(views_out)/trk.v: $(views_out)/netlist.sha
 	$(call views_run,netlist,,netlist)
+
+# pin order, from the same pin table as the comparison between the revisions
+$(views_out)/trk_pins.txt: $(views_out)/pins.sha
+	python3 $(views_root)/scripts/pin_order.py $(VIEWS_ODB) $@ 2>&1 | tee $(views_out)/pins.log || { rm -f $@; false; }
 
 # The kit's rules hold one model, so every corner gets the same extraction.
 $(views_spefs) &: $(views_out)/spef.sha
