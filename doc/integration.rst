@@ -200,6 +200,15 @@ y = 7.56 um and above. The supply pins are the M9 straps of the LEF and are
 not listed. The file is written from the same pin table as the pin
 comparison between the revisions.
 
+The Liberty abstracts are written with the functional SDC less its driving
+cell, one corner a session. They carry no OCV derate and no clock
+uncertainty, so the chip applies its own. The setup and hold constraints of
+an input do not depend on its transition, and they hold for an input with no
+transition time. Each clock-to-output arc holds the latest arrival at the
+port, and it serves as the earliest too, so hold at a neighbour's input
+register must allow for the spread between the block's earliest and latest
+paths to that port.
+
 Checks beyond sign-off
 ----------------------
 
@@ -260,6 +269,28 @@ Clock tree (``check_clock_tree.py``)
    and FF, with its minimum, maximum, mean and spread (skew). Both clocks
    are held to an insertion of 300 ps and a skew of 40 ps, and a clock with
    no buffer or inverter between its port and its registers fails.
+
+Liberty abstract (``check_liberty.py``)
+   The abstract at SS is compared with flat timing of the database that it
+   was written from, in OpenROAD with the same SPEF, the functional SDC less
+   its driving cell, the SS Liberty alone and propagated clocks. As in the
+   abstract, the derates are set aside and the clock uncertainty is 0. The
+   sample is the lowest and highest bit of each bus and every single-bit
+   port, apart from the resets, which are bounded by ``set_max_delay``. An
+   input's setup and hold constraints to its clock, rise and fall, are
+   compared with the flat figures for an input delay of 0 without transition
+   time, that is the period less the worst setup slack and the negated worst
+   hold slack. An output's rise and fall delays from its clock are read at
+   the two load points of its table on either side of 10 fF plus the pin's
+   own capacitance, which the chip's timer counts into the load, and
+   compared with the latest flat arrival at the port under the same total
+   load. Setup and hold must agree within 1 ps, since the abstract is written
+   from the same timing. Clock-to-output delays must agree within 10 ps,
+   because the abstract adds the external load on the driver's own table and
+   leaves out the resistance of the wire between the driver and the pin, so
+   it reads fast by a few ps, more at higher loads. The bad input is a copy
+   of the abstract with the setup arc of ``mc_req_ready`` moved by 20 ps.
+   ``make check-liberty`` runs the check after the views.
 
 Latencies (``check_latency.py``)
    The testbench's latency figures (``mc_latency_max`` and

@@ -28,7 +28,7 @@ checks_log = set -o pipefail; mkdir -p $(checks_out); $(1) 2>&1 | tee $(checks_o
 
 .PHONY: own-checks own-checks-cases check-scan-shift check-reset-sim check-vt-mix check-utilization \
   check-clock-tree check-latency case-scan-shift case-reset-sim case-vt-mix case-utilization \
-  case-clock-tree case-latency check-pins case-pins
+  case-clock-tree case-latency check-pins case-pins check-liberty case-liberty
 
 own-checks: check-scan-shift check-reset-sim check-vt-mix check-utilization check-clock-tree check-latency
 
@@ -69,7 +69,8 @@ define expect_failure
 	@grep -E '$(3)' $(cases_out)/$(1).log
 endef
 
-own-checks-cases: case-scan-shift case-reset-sim case-vt-mix case-utilization case-clock-tree case-latency case-pins
+own-checks-cases: case-scan-shift case-reset-sim case-vt-mix case-utilization case-clock-tree case-latency case-pins \
+  case-liberty
 
 case-scan-shift:
 	python3 $(checks_root)/tests/cases/netlist_faults.py scan_stuck $(CASE_NETLIST) $(cases_out)/scan_stuck.v
@@ -117,3 +118,25 @@ case-pins:
 	python3 $(checks_root)/tests/cases/pin_moved.py $(cases_out)/pins/base.pins $(cases_out)/pins/moved.pins
 	$(call expect_failure,pins,python3 $(checks_root)/scripts/check_pins.py $(cases_out)/pins/base.pins \
 	  $(cases_out)/pins/moved.pins --out $(cases_out)/pins,west pin .* moved)
+
+# Liberty abstract at SS against flat timing of the database that it was written from
+# The views' rules build the inputs, from VIEWS_ODB, which the database read here must equal.
+LIBERTY_VIEWS ?= $(checks_root)/build/views/$(VARIANT)
+# Setup and hold come from the same timing as the flat run. A clock-to-output arc
+# leaves out the resistance between the block's driver and its pin, so it reads a
+# few ps fast, and more so at higher loads.
+LIBERTY_CONSTRAINT_TOLERANCE ?= 1
+LIBERTY_DELAY_TOLERANCE ?= 10
+liberty_inputs := $(LIBERTY_VIEWS)/trk_ss.lib $(LIBERTY_VIEWS)/trk_ss.spef $(LIBERTY_VIEWS)/views.sdc
+liberty_check = python3 $(checks_root)/scripts/check_liberty.py $(1) --odb $(VIEWS_ODB) \
+  --spef $(LIBERTY_VIEWS)/trk_ss.spef --sdc $(LIBERTY_VIEWS)/views.sdc --threads $(THREADS) --out $(2) \
+  --constraint-tolerance $(LIBERTY_CONSTRAINT_TOLERANCE) --delay-tolerance $(LIBERTY_DELAY_TOLERANCE)
+
+check-liberty: $(liberty_inputs)
+	$(call checks_log,$(call liberty_check,$(LIBERTY_VIEWS)/trk_ss.lib,$(checks_out)/liberty),liberty)
+
+case-liberty: $(liberty_inputs)
+	@mkdir -p $(cases_out)
+	python3 $(checks_root)/tests/cases/liberty_shift.py $(LIBERTY_VIEWS)/trk_ss.lib $(cases_out)/liberty_shifted.lib \
+	  mc_req_ready setup_rising 20
+	$(call expect_failure,liberty,$(call liberty_check,$(cases_out)/liberty_shifted.lib,$(cases_out)/liberty),worst \+20\.[0-9]+ ps on setup mc_req_ready to clk)

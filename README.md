@@ -80,7 +80,8 @@ The test command is `.ci/run`. It runs `make model-test`, then synthesis through
 | `make eco` | extraction of the routed database (`5_2_route.spef`), then the ECO on it: repair and incremental global route (`5_3_eco_grt`), and detailed route in sessions of their own (`5_3_eco`); the database passes through unchanged when setup is met, hold has 3 ps and no clock sink is over 58 ps at SS |
 | `make final gds` | filler, the final database, DEF, netlist and SPEF, and the GDS |
 | `make routed-image` | a picture of the routed GDS (`layout_routed.png`) |
-| `make views` | GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist and each mode's SDC under `build/views/` |
+| `make views` | GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, each mode's SDC and the pin order under `build/views/` |
+| `make check-liberty` | the Liberty abstract at SS against flat timing of the same database |
 | `make signoff` | both revisions to GDS, the whole `signoff run` of each (`signoff/trk.toml`, `signoff/trk_reduced.toml`) and the project's own checks on each, then the pin comparison of the two final databases and the bad cases |
 | `make signoff-revision VARIANT=reduced` | the same for one revision |
 | `make bench` | `signoff run --only lock,design,bench` |
