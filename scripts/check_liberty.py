@@ -93,7 +93,6 @@ def parse_liberty(path):
                 if index < len(stream) and stream[index][0] == ";":
                     take(";")
 
-    root = Group("file", [])
     name = take()
     take("(")
     args = [take().strip('"')]
@@ -101,7 +100,6 @@ def parse_liberty(path):
     take("{")
     library = Group(name, args)
     body(library)
-    root.groups.append(library)
     if index != len(stream):
         fail(f"text after the library group at line {line(stream[index][1])} of {path}")
     return library

@@ -47,6 +47,7 @@ Figures are from the commit that last changed this file and the runs named; run 
 - A first measure of the tool-noise floor at placement (`runs/noise.rst`, a control and two perturbed runs): a shuffled netlist and a 1.7 um shift of the metadata macro moved wirelength and HPWL by about 1%, band use by 2 points and setup slack at placement by 59 ps.
 - The project's own checks (`make own-checks`, each failing on its bad case in `make own-checks-cases`): scan flush, four-state reset simulation, Vt mix, utilization, clock insertion and skew, and latencies. The design is flat, so no flat-timing script across a hierarchy is needed.
 - Hand-off views (`make views`), tested on a placed database only. From route-7's final database the GDS, LEF, Liberty and SPEF at SS, TT and FF, the netlist and the func SDC were built under `build/views/base/`, and the shift SDC was being written at this commit; they were not checked beyond their own runs.
+- The pin order file of the views (`trk_pins.txt`) and the Liberty check (`make check-liberty`, failing on an abstract with one setup arc moved by 20 ps in `make case-liberty`) have run on a placed database of the base only, with parasitics estimated from placement and no clock tree, so every clock latency in those figures is that of an unbuffered clock net. The pin order lists 2,741 signal pins (west 1,392, south 117, east 1,155, notch 64 and 13), and the reduced revision's pin database gives the same counts. The Liberty check compared 486 values of 374 arcs from 65 inputs and 57 outputs: setup and hold agreed within 0.001 ps, and clock-to-output read at most 8.7 ps fast (`reg_ack` at 23 fF) against the 10 ps allowed. It has to be run again on the final routed database with extracted parasitics.
 
 ## Open
 
