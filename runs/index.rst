@@ -164,9 +164,36 @@ is an estimate too.
      - 0 after 16 rounds after the tree
      - 1 router marker; DRC deck 277 markers of 4 rules, at the first core M5 strap
      - 11,675 um2 cells, 59.80%
+   * - route-11 base
+     - route-10's placement; one BUFx16f under each clock gate, gates copied beyond 50 um, one level out of the tree's top, register files aimed at the registers' target; 3 threads to global route
+     - global route after repair (detailed route running)
+     - +5.0 (global route, estimated wires)
+     - 0
+     - +5.0 (global route, estimated wires)
+     - 0 after the tree
+     - not run
+     - not measured
+   * - route-10 reduced
+     - the scan netlist of route-10 in the reduced outline from ``eco/``, the base's chain order; 4 threads
+     - global route after the tree, stopped
+     - +35.4 (ideal clocks); +13.7 after the tree (estimated wires)
+     - 0
+     - +10.9 after the shift repair
+     - not reached in an hour, clock rule dropped from three nets
+     - not run
+     - not measured
+   * - route-10 base
+     - RTL 88f8cf5; SLVT tree with ICGx2 gates split at 48 into groups of 32, hold repair with the HB delay cells; 8 threads
+     - sign-off (SIGNOFF FAIL), ECO running
+     - met at every corner (sign-off); +3.1 (OpenROAD, extracted)
+     - 0
+     - -2.1 at FF on 2 endpoints (sign-off)
+     - 0 after the tree
+     - 0 router markers; routing check 1 (M3 corner spacing); DRC deck 8 markers of M6.W.3
+     - not measured
    * - route-9 base
      - RTL 88f8cf5; M2 rails over the M1 rails, slow leaf clock nets split, scan inputs between leaves held to 25 ps in the shift stage, slew margin 15% at global route; 8 threads
-     - global route after repair (detailed route running)
+     - global route after repair (detailed route stopped twice)
      - +1.0 (global route, estimated wires); +66.7 at placement
      - 0
      - +5.0 (global route, estimated wires)
@@ -209,4 +236,7 @@ global route, routed clean, and its whole sign-off run), ``route-9.rst``
 (M2 rails, leaf-net splits and scan-input hold, to global route) and
 ``tree-1.rst`` (clock tree trials and the input ports' hold buffers) and
 ``tree-2.rst`` (one buffer under each gate, the gates' own tree and a level
-out of the top), with excerpts in the folders of the same names.
+out of the top), ``route-10.rst`` (the SLVT tree with split gates, routed
+clean, its whole sign-off run and the ECO's stop on pin access) and
+``route-11.rst`` (the tree of tree-2 with the register files on the target,
+to global route), with excerpts in the folders of the same names.

@@ -2,11 +2,11 @@
 
 `trk` is the CXL.mem request tracker of a Type 3 memory-expander controller, one of two, each serving one x8 port of a bifurcated x16 link. It takes M2S Req and RwD messages from the link layer, keeps up to 64 lines in flight behind a 72-row address CAM in flops, issues reads and writes to the DRAM controller, and returns DRS and NDR responses against link credits. It also turns back-invalidate requests from the coherence directory into S2M BISnp messages and retires them on BIRsp. The block is one flat level in ASAP7 at 800 MHz, with 18 register-file macros, in a rectangular outline whose north-east corner is notched out for the directory. A second revision cedes a strip along the south edge to a grown neighbour.
 
-![placed floorplan of the base revision](runs/place-3/layout_base.png)
+![routed base revision, route-10](runs/route-10/layout_routed.png)
 
-The picture shows the base revision of run place-3: the two staggered rows of data macros above the south strip, the metadata macro at the west end of the band, the CAM fence in the north-west, the notch (hatched red), the supply straps and the pins.
+The picture shows the routed base revision of run route-10: the two staggered rows of data macros above the south strip, the metadata macro at the west end of the band and the notch in the north-east. The placed floorplan of run place-3 is in `runs/place-3/layout_base.png`.
 
-**The design is not signed off.** Run route-8 (bb599de) took the base revision from synthesis through detailed routing, with no router violation, to filler and the GDS, and the whole sign-off run of that GDS in both modes ended SIGNOFF FAIL with 22 checks passed (`runs/route-8/signoff.txt`, figures in `runs/signoff.csv`, record `runs/route-8.rst`). Setup is met at +6.4 ps, the routing and RTL checks pass, and the grid fix cleared three of route-7's four DRC rules and took the VSS drop from 23.5% to 4.26%. It misses hold by 18.2 ps at FF (18 endpoints), slew on 60 pins at SS, clock slew at TT on 151 pins, IR drop (VDD 3.96%, VSS 4.26%, both at the east edge) and one DRC rule (V1.S.3, 95 pairs). Every miss is listed in `signoff/pending`. The project's own checks were not run on route-8's database; on route-7's, the clock check failed on insertion and skew. A grid with M2 rails over the M1 rails halved the drop in an analysis at placement and is not yet routed. The ECO stage, run after detailed routing, reroutes nearly the whole block on this design, so timing has to be met before detailed routing. The reduced revision places at +42.2 ps with a higher target density, but its global route after the clock tree overflowed at the west end of the band. Run route-9 adds M2 rails to the grid, splits slow leaf clock nets, holds scan inputs between leaves to 25 ps, and repairs slew with a margin. At this commit it has reached global route with +1.0 ps setup, +5.0 ps hold and no overflow, and its detailed route is running (`runs/route-9.rst`); an analysis of its placed database (`scripts/ir_placement.tcl`) put the worst drop at 1.86% on VDD and 2.19% on VSS. The RTL is frozen at commit 88f8cf5.
+**The design is not signed off.** Run route-10 (6e99bc4) took the base revision from synthesis through detailed routing, with no router violation, to filler and the GDS, and the whole sign-off run of that GDS in both modes ended SIGNOFF FAIL (`runs/route-10/signoff.txt`, figures in `runs/signoff.csv`, record `runs/route-10.rst`). Setup is met at every corner, hold at TT and SS, the static drop is 2.10% on VDD and 1.76% on VSS with M2 rails over the M1 rails, and route-8's DRC rule V1.S.3 no longer fails. It misses hold at FF by 2.1 ps on two endpoints, slew on 35 pins at SS, clock slew at TT on 61 pins, one M3 corner spacing in the routing check and a DRC rule that route-8 did not break (M6.W.3, 8 markers in the sampled windows). Every miss is listed in `signoff/pending`. The ECO stage ran on route-10's routed database at this commit and had not ended. A detailed route of the unedited routed database in a session of its own stopped on a pin without an access point that no edit had touched (DRT-1231), so the ECO's long routes on this design come from the new session's pin access on a routed database, not from the edits. Run route-11 (ea868b3) puts one buffer under each clock gate and clocks the register files with the registers; its tree passes the project's clock check on placement wires (mean 269.6 ps, skew 30.0 ps over all sinks) and its global route has no overflow, and its detailed route had not ended at this commit (`runs/route-11.rst`). The reduced revision, now made by the ECO scripts in `eco/` with the base's chain order, still did not finish its global route after the tree: the router went through four sets of 30 rounds in an hour and began to drop the clock rule, and it was stopped without a figure. The RTL is frozen at commit 88f8cf5.
 
 ## Targets and results
 
@@ -14,8 +14,8 @@ Figures are from the commit that last changed this file and the runs named; run 
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 1.25 ns, slack >= 0 | +6.4 ps (sign-off, extracted); +5.2 ps after repair at global route on wires at 1.16 times the platform capacitance; +63.1 ps at placement | route-8 |
-| hold at FF | slack >= 0 | -18.2 ps on 18 endpoints in func and 17 in shift, -9.3 ps at TT and -0.2 ps at SS on one (sign-off, extracted); +5.0 ps after repair at global route | route-8 |
+| core clock, setup at SS with OCV | 1.25 ns, slack >= 0 | met at SS, TT and FF in both modes (sign-off, extracted); +3.1 ps in OpenROAD's extracted timing; +5.2 ps after repair at global route; +66.7 ps at placement | route-10 |
+| hold at FF | slack >= 0 | -2.1 ps on 2 endpoints in func and shift (sign-off, extracted), met at TT and SS; +5.1 ps after repair at global route | route-10 |
 | accepted messages, both channels offered | >= 990 per 1,000 | 1000 (mean media latency 0.75 N), 999 (latency N - 1) | bench, test=workload and test=full_rate |
 | DRS lines, reads only | >= 990 per 1,000 | 997 (0.75 N), 1000 (N - 1) | same |
 | request to `mc_req_valid` | <= 6 cycles | 5 | bench, all runs |
@@ -25,10 +25,10 @@ Figures are from the commit that last changed this file and the runs named; run 
 | utilization, base | 51% | 50.97% of the frozen netlist; 59.80% of the cells on the final database | place-3, route-7 |
 | utilization, reduced | 55% | 54.87% with a 7.56 um strip (computed, not placed) | floorplan of RTL 88f8cf5 |
 | SLVT share | <= 35% of cells | 6.1% of all cells, 8.5% of logic cells | route-7, final database |
-| clock insertion and skew at SS | <= 300 ps, <= 40 ps | registers 370.9 to 435.8 ps (mean 396.4), skew 64.9 ps (FF 46.3 ps); the register files, clocked early on purpose, 340.4 to 366.7 ps (the project's clock check on the final database with its SPEF, derates removed) | route-7 |
-| signal layers | M1 to M7, supplies M8 and M9 | signals M2 to M7, clock nets M4 to M7; global-route overflow 0 after the clock tree; detailed routing ended with no violation after 27 iterations, and sign-off's routing check passes | route-8 |
+| clock insertion and skew at SS | <= 300 ps, <= 40 ps | registers 312.4 to 346.6 ps (mean 328.0), skew 63.4 ps over all sinks with the register files 36 ps early (route-10); route-11's tree 257.8 to 287.7 ps (mean 269.6), skew 30.0 ps at SS and 30.1 ps at FF over all sinks; both on placement wires with the project's clock check | route-10, route-11 |
+| signal layers | M1 to M7, supplies M8 and M9 | signals M2 to M7, clock nets M4 to M7; global-route overflow 0 after the clock tree; detailed routing ended with no violation after 32 iterations; sign-off's routing check finds one M3 corner spacing | route-10 |
 | horizontal use at band cuts | < 80% per layer | M2 44.0%, M4 58.1%, M6 49.7% | route-6 |
-| static IR drop | <= 2.5% per rail | VDD 3.96%, VSS 4.26%, both at the east edge east of the last core M5 strap (sign-off) | route-8 |
+| static IR drop | <= 2.5% per rail | VDD 2.10% (14.7 mV), VSS 1.76% (12.3 mV) (sign-off) | route-10 |
 | coverage | 90% of lines and branches | 100%, 100% | `make mutants` at 88f8cf5 |
 | mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30), 100% (20 of 20) | `make mutants` at a328c35 |
 
@@ -51,18 +51,18 @@ Figures are from the commit that last changed this file and the runs named; run 
 
 ## Open
 
-- The ECO stage (`make eco`): slow clock nets split, slew, setup and hold repair on the extracted parasitics, legalization of the new and resized cells only and an incremental global route in one session, then the detailed route in sessions of its own, which list the nets of any pin that loses its access points (DRT-1231) and start again. On route-7 its repair reached setup +1.0 ps and hold +3.1 ps in its own estimate, with 70 clock nets split. Its detailed route stopped on the same two scan-enable pins in either form. In a session of its own, with those nets' wires destroyed, the router reworked nearly the whole routed database (18,227 violations at 70% of its first iteration, against 436 in the same session), so it would take as long as the full route; it was stopped. Within the session of the first detailed route it stalled at about 1,600 violations. The ECO is kept out of the chain to the GDS.
+- The ECO stage (`make eco`): slow clock nets split, slew, setup and hold repair on the extracted parasitics, legalization of the new and resized cells only and an incremental global route in one session, then the detailed route in sessions of its own, which list the nets of any pin that loses its access points (DRT-1231) and start again. On route-10 its repair split 25 clock nets and added 11 slew and 65 hold buffers (hold -7.6 to +3.0 ps in OpenROAD's estimate), and its first detailed route stopped on the data pin of `u_resp.g_store[45].response[21]`, which the ECO had not touched; the second attempt was running at this commit. A null ECO, the unedited routed database through the stage's global-route setup and a detailed route in a session of its own (`scripts/eco_null.tcl`), stopped on the same pin after 20% of its first iteration with no violation, so the stop comes from pin access run again over routed wires, not from the edits. On a small stock design the same null route kept 425 of 431 nets' wires unchanged (`scripts/def_net_diff.py`). The ECO is kept out of the chain to the GDS until it routes clean.
 - The west end of the band, beside the metadata macro, was the last place to route clean (128 of 135 violations after the tenth iteration at x = 4 to 8 um, y = 30 to 40 um). At placement its cells cover half of that area, but the hold buffers of the link's input paths (413 BUFx2 in one 10 by 10 um square) bring it to 81%. A placement that capped the density there at 50% by a partial blockage failed legalization (768 cells) and was not analysed further. The router's one remaining violation is an M2 clock wire too close to the notch's obstruction.
-- Setup lost 59 ps between global route and extraction in route-7 (+14.6 to -44.4 ps), mostly in the data path's wire delay. Route-8 repaired at global route on wires 1.16 times heavier, the ratio that route-7's extraction measured, and kept +6.4 ps after extraction. Hold lost 23 ps on the same step (+5.0 to -18.2 ps), on a scan input fed from a register on another leaf. Route-9 holds every such scan input to 25 ps in the shift-mode stage (416 buffers); whether that covers the loss is known only once route-9 is extracted.
+- Setup lost 59 ps between global route and extraction in route-7, mostly in the data path's wire delay. Route-8 and route-10 repaired at global route on wires 1.16 times heavier, the ratio that route-7's extraction measured; route-10 kept setup at every corner after extraction. Hold lost 23 ps on the same step in route-8 and 13 ps in route-10 (+5.1 to -7.6 ps in OpenROAD, -2.1 ps in sign-off), on a scan input fed from an input port.
 - The plan puts clock wires on M5 to M7 with double width and spacing. The flow keeps the rule on the trunks above the clock gates only (62 nets in route-7) and lets clock nets use M4 to M7, for the reasons in the specification (section Clock tree). Route-6 routed globally with these settings; the plan's rule was not tried again on the new power grid.
-- Clock tree trials on route-9's placement (`runs/tree-1.rst`): SLVT tree buffers with ICGx2 gates moved every arrival about 45 ps earlier, and splitting the gates into groups of 32 saved 13 ps more, but three quarters of the registers still arrive after 300 ps before any balancing, so the plan's insertion needs a shallower tree, not only less padding. Aiming at the median and moving late branches up a level made the tree worse. None of the trials is in the flow yet. The same record shows that the 4,107 hold buffers on input ports (of 6,005 in all after the tree) come from the 5% derates on the two clock paths of each input, its reference register's and its port register's, which share no credit; about 36 ps at FF is needed on every input. Hold repair now may use the HB delay cells, which took the count after the tree from 5,992 to 3,052 cells at the same slack; no run has been routed with them.
-- Clock insertion is 396 ps on average and up to 436 ps against the plan's 300 ps on the final database, and the registers' skew is 64.9 ps at SS and 46.3 ps at FF against 40 ps (route-7, extracted; route-6 had 38.8 and 29.0 ps estimated from placement). The project's clock check fails on both. The late clock also sets the size of the input paths' hold repair. Port-register skew against the 30 ps that the port budgets allow has not been measured since the RwD gate was split.
-- The reduced revision: at the placer's target density of 0.60 it missed setup by 317.1 ps at placement, because the placer raised the target to the uniform density of 0.63 and had no room left to pull paths together. At 0.68 it places at +42.2 ps, and its tree and repair end at +14.3 ps and +10.0 ps, but its global route after the tree left 4,804 overflow, almost all of it within 20 um of the west edge and below y = 60 um, where the link's buses, the metadata macro's pins and the input hold buffers meet (`runs/route-7.rst`). The floorplan of the west end of the band needs more room in both revisions. With route-9's grid, the reduced revision's global route at placement ended without overflow, but after the tree its route was still congested after 30 rounds and began dropping the clock rule from trunk nets (``GRT-0273``); it had not ended at this commit and has no overflow figure.
+- Clock tree trials on route-9's placement (`runs/tree-1.rst`, `runs/tree-2.rst`): SLVT tree buffers with ICGx2 gates moved every arrival about 45 ps earlier and went into route-10. One BUFx16f under each gate, gates also copied beyond 50 um of span, the builder clocking the gates from a tree of its own and one level out of the top took the registers' mean from 344.6 to 269.5 ps on placement wires, for about 450 more hold cells; it is in route-11. The hold buffers on input ports come from the 5% derates on the two clock paths of each input, its reference register's and its port register's, which share no credit; with the HB delay cells allowed they fell from 4,107 in route-9 to 1,185 in route-10 and 1,107 in route-11.
+- Route-10's tree misses the project's clock check on placement wires (mean 328.0 ps at SS, skew 63.4 ps over all sinks, with the register files 36 ps early). Route-11's tree passes it on placement wires (mean 269.6 ps, skew 30.0 ps at SS and 30.1 ps at FF), with the register files now aimed at the registers' target as the plan has them; it has not been measured on a routed database. Port-register skew against the 30 ps that the port budgets allow has not been measured since the RwD gate was split.
+- The reduced revision: at the placer's target density of 0.60 it missed setup by 317.1 ps at placement, and at 0.68 it places. With route-10's flow and the base's chain order it placed at +35.4 ps, its tree and repair ended at +13.7 ps and +10.0 ps with 2,849 hold cells and its shift-mode repair at +10.9 ps (the base's chain order leaves 7,843 hops between its leaves, and the scan-input pass added 1,062 buffers), but its global route after the tree went through four sets of 30 rounds in an hour, dropping the clock rule from three nets (``GRT-0273``), and was stopped without a figure. Route-7's reduced route overflowed by 4,804 within 20 um of the west edge and below y = 60 um. The floorplan of the west end of the band needs more room in both revisions.
 - Mutant survivors: two. Number 8 inverts a clock gate's test enable on one data lane of the DRS port, which changes `s2m_drs_data` only while `s2m_drs_valid` is low, and the interface specification gives no rule for the data while valid is low. Number 14 inverts bit 0 of the `SLOT_FREE` written by the `default` arm of snoop slot 5's state in `rtl/trk_snoop.sv`. It is equivalent: that arm is taken only for codes 6 and 7, the reset writes `SLOT_FREE` at every reset edge ahead of the case, and every arm writes one of the six codes, so the state never holds 6 or 7 after a reset. The mutant check's proof does not finish on the whole design, so it stays listed. Number 100, which took the reset out of slot 6's write from `SLOT_WAIT_CHANNEL` to `SLOT_WAIT_ENTRY`, is caught by `test=reset_core`, which now resets the core for a single edge in `test_mode` as a write that every snoop slot waits for is allocated.
 - The interface specification leaves some bounds unstated (priority between NDR sources, how often an entry can be passed by other lines, BISnp delay under load, allocation to `mc_req_valid` for a released Req); the bench applies its own stated assumptions there.
 - A floorplan choice is to be kept only when its gain exceeds the spread of three perturbed runs (*Revisiting Inherent Noise Floors for Interconnect Prediction*, sections 3 and 5). A second measure on route-9's flow (control, rename, a dealt-out permutation of the gates' names, and a 1.7 um shift of the metadata macro) moved wirelength and HPWL by under 1%, band use by under 3 points, and setup slack at placement by up to 69 ps. Earlier, two perturbed runs and a control finished at placement (`runs/noise.rst`); the netlist shuffle reached the database unchanged, since OpenROAD orders instances by name, and the rename run was stopped unfinished, so the spread rests on fewer perturbations than the rule asks and on placement only. A repeat on identical input moved 78 instances in legalization, so runs are not exactly repeatable even at one thread count.
-- The misses of route-8's sign-off run, each in `signoff/pending`: hold (-18.2 ps at FF), slew (60 pins at SS, 21 at FF), clock slew at TT (151 pins, the second level of gated subtrees whose registers lie up to 70 um apart), IR drop (VDD 3.96%, VSS 4.26% at the east edge, where only the M1 rails carry the current; M2 rails halved it in an analysis at placement, not yet routed) and DRC V1.S.3 (95 pairs, strap vias beside signal vias, not analysed). The project's own checks have not been run on route-8's database.
-- The reduced revision's `[frozen]` table keeps `logic` against the base's final database, and that item compares every flop's scan input, since the scan flop's next state includes `SI` and the table cannot hold `scan_en` at 0. The reduced revision's tree stage therefore takes the base's chain order from the base's tree stage (`chain_order_leaf.txt`) instead of ordering by its own leaves; applied to route-9's placed database, that order was reproduced flop for flop, and a list with one flop moved to another chain stopped the stage. No reduced database has reached the tree stage with it. On the reduced pin database the table passed against the base's scan database (0 changes in logic and pin order), and failed with 2 changes once two scan inputs were swapped.
+- The misses of route-10's sign-off run, each in `signoff/pending`: hold (-2.1 ps at FF on two endpoints), slew (35 pins at SS, 17 at TT, 31 at FF), clock slew at TT (61 pins, worst 89.7 ps), one M3 corner spacing that the router's own check did not report, and DRC M6.W.3 (8 M6 shapes whose vertical width is an even multiple of the minimum, not analysed). The project's own checks on route-10's final database ran at this commit (`runs/route-10.rst`).
+- The reduced revision's `[frozen]` table keeps `logic` against the base's final database, and that item compares every flop's scan input, since the scan flop's next state includes `SI` and the table cannot hold `scan_en` at 0. The reduced revision's tree stage therefore takes the base's chain order from the base's tree stage (`chain_order_leaf.txt`) instead of ordering by its own leaves; on route-10's reduced run it reproduced the base's order file exactly, and a list with one flop moved to another chain stopped the stage in a trial. On the reduced pin database the table passed against the base's scan database (0 changes in logic and pin order), and failed with 2 changes once two scan inputs were swapped.
 - The pin comparison between the revisions (`scripts/check_pins.py`, `make check-pins`, failing on a table with one west pin moved by a track in `make case-pins`) passes on the pin-stage databases of both revisions (route-9 and its reduced run) and has not run on final databases, since the reduced revision has none.
 - The RTL check's proof is partial: 7,764 of 47,082 compare points rest on random runs, and 535 registers behind the four listed ones never changed in those runs. A full proof needs the merged registers removed from the RTL, which is frozen, and synthesis without its FSM recoding.
 
