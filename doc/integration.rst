@@ -189,6 +189,16 @@ Vt mix              measured share of each threshold flavour
 IR drop             measured static drop per rail
 ==================  =========================================================
 
+Measured on the final databases:
+
+==========  ====================  ====================  ==============================
+revision    SLVT share            static drop           run
+==========  ====================  ====================  ==============================
+base        10.6% of standard     VDD 2.10% (14.7 mV),  route-10, not signed off
+            cells, 9.4% of logic  VSS 1.76% (12.3 mV)
+reduced     not measured          not measured          no routed database yet
+==========  ====================  ====================  ==============================
+
 The pin order file lists the signal pins edge by edge: west, south, east,
 the notch's west-facing edge (``notch_west``) and its south-facing edge
 (``notch_south``). Pins are numbered from 1 along each edge, from south to

@@ -161,3 +161,25 @@ nets' wires exactly as they were (``scripts/def_net_diff.py``), so the
 router does keep routed wires and its time goes into walking every window;
 there, removing the guides of every routed net left four violations that no
 later iteration cleared, because the router may not touch an unguided net.
+
+Project's own checks
+--------------------
+
+On the final database (``make own-checks``, 2 threads): the scan flush
+passed on all 16 chains, the four-state reset simulation passed, SLVT was
+10.6% of the standard cells and 9.4% of the logic cells (limit 35%), and
+utilization was 59.62% (limit 60%). The clock check failed on the extracted
+database (``runs/route-10/clock_check_final.txt``):
+
+=========  ===========================  =======  =======  =======  =======
+corner     sinks                        min ps   max ps   mean ps  skew ps
+=========  ===========================  =======  =======  =======  =======
+SS         14,277 registers             312.8    375.5    335.3    62.7
+SS         36 register-file clock pins  281.0    305.5    293.0    24.5
+SS         all                          281.0    375.5    335.2    94.5
+FF         all                          175.4    256.6    216.6    81.1
+=========  ===========================  =======  =======  =======  =======
+
+The registers' spread grew from 34.2 ps on placement wires to 62.7 ps once
+extracted, and their latest arrival by 29 ps. Where on the tree that
+happened has not been analysed.

@@ -22,10 +22,10 @@ Figures are from the commit that last changed this file and the runs named; run 
 | completion to `s2m_drs_valid` | <= 5 cycles | 4 | same |
 | entries | 64 to 128 | 64 lines at the media, 72 table rows | entries |
 | cells | about 50,000 | 53,956 logic cells (`signoff run --only size`) | RTL 88f8cf5 |
-| utilization, base | 51% | 50.97% of the frozen netlist; 59.80% of the cells on the final database | place-3, route-7 |
+| utilization, base | 51% | 50.97% of the frozen netlist; 59.62% of the cells on the final database (the project's check) | place-3, route-10 |
 | utilization, reduced | 55% | 54.87% with a 7.56 um strip (computed, not placed) | floorplan of RTL 88f8cf5 |
-| SLVT share | <= 35% of cells | 6.1% of all cells, 8.5% of logic cells | route-7, final database |
-| clock insertion and skew at SS | <= 300 ps, <= 40 ps | registers 312.4 to 346.6 ps (mean 328.0), skew 63.4 ps over all sinks with the register files 36 ps early (route-10); route-11's tree 257.8 to 287.7 ps (mean 269.6), skew 30.0 ps at SS and 30.1 ps at FF over all sinks; both on placement wires with the project's clock check | route-10, route-11 |
+| SLVT share | <= 35% of cells | 10.6% of standard cells, 9.4% of logic cells (the project's check, final database) | route-10 |
+| clock insertion and skew at SS | <= 300 ps, <= 40 ps | route-10's final database, extracted: registers 312.8 to 375.5 ps (mean 335.3), skew 94.5 ps over all sinks with the register files about 40 ps early (FF 81.1 ps); on placement wires 312.4 to 346.6 ps, skew 63.4 ps. Route-11's tree on placement wires: 257.8 to 287.7 ps (mean 269.6), skew 30.0 ps at SS and 30.1 ps at FF over all sinks, not yet routed (the project's clock check, derates removed) | route-10, route-11 |
 | signal layers | M1 to M7, supplies M8 and M9 | signals M2 to M7, clock nets M4 to M7; global-route overflow 0 after the clock tree; detailed routing ended with no violation after 32 iterations; sign-off's routing check finds one M3 corner spacing | route-10 |
 | horizontal use at band cuts | < 80% per layer | M2 44.0%, M4 58.1%, M6 49.7% | route-6 |
 | static IR drop | <= 2.5% per rail | VDD 2.10% (14.7 mV), VSS 1.76% (12.3 mV) (sign-off) | route-10 |
@@ -61,7 +61,7 @@ Figures are from the commit that last changed this file and the runs named; run 
 - Mutant survivors: two. Number 8 inverts a clock gate's test enable on one data lane of the DRS port, which changes `s2m_drs_data` only while `s2m_drs_valid` is low, and the interface specification gives no rule for the data while valid is low. Number 14 inverts bit 0 of the `SLOT_FREE` written by the `default` arm of snoop slot 5's state in `rtl/trk_snoop.sv`. It is equivalent: that arm is taken only for codes 6 and 7, the reset writes `SLOT_FREE` at every reset edge ahead of the case, and every arm writes one of the six codes, so the state never holds 6 or 7 after a reset. The mutant check's proof does not finish on the whole design, so it stays listed. Number 100, which took the reset out of slot 6's write from `SLOT_WAIT_CHANNEL` to `SLOT_WAIT_ENTRY`, is caught by `test=reset_core`, which now resets the core for a single edge in `test_mode` as a write that every snoop slot waits for is allocated.
 - The interface specification leaves some bounds unstated (priority between NDR sources, how often an entry can be passed by other lines, BISnp delay under load, allocation to `mc_req_valid` for a released Req); the bench applies its own stated assumptions there.
 - A floorplan choice is to be kept only when its gain exceeds the spread of three perturbed runs (*Revisiting Inherent Noise Floors for Interconnect Prediction*, sections 3 and 5). A second measure on route-9's flow (control, rename, a dealt-out permutation of the gates' names, and a 1.7 um shift of the metadata macro) moved wirelength and HPWL by under 1%, band use by under 3 points, and setup slack at placement by up to 69 ps. Earlier, two perturbed runs and a control finished at placement (`runs/noise.rst`); the netlist shuffle reached the database unchanged, since OpenROAD orders instances by name, and the rename run was stopped unfinished, so the spread rests on fewer perturbations than the rule asks and on placement only. A repeat on identical input moved 78 instances in legalization, so runs are not exactly repeatable even at one thread count.
-- The misses of route-10's sign-off run, each in `signoff/pending`: hold (-2.1 ps at FF on two endpoints), slew (35 pins at SS, 17 at TT, 31 at FF), clock slew at TT (61 pins, worst 89.7 ps), one M3 corner spacing that the router's own check did not report, and DRC M6.W.3 (8 M6 shapes whose vertical width is an even multiple of the minimum, not analysed). The project's own checks on route-10's final database ran at this commit (`runs/route-10.rst`).
+- The misses of route-10's sign-off run, each in `signoff/pending`: hold (-2.1 ps at FF on two endpoints), slew (35 pins at SS, 17 at TT, 31 at FF), clock slew at TT (61 pins, worst 89.7 ps), one M3 corner spacing that the router's own check did not report, and DRC M6.W.3 (8 M6 shapes whose vertical width is an even multiple of the minimum, not analysed). On route-10's final database the project's scan flush, reset simulation, Vt mix and utilization checks pass and the clock check fails (registers 312.8 to 375.5 ps at SS once extracted, skew 94.5 ps over all sinks; `runs/route-10.rst`).
 - The reduced revision's `[frozen]` table keeps `logic` against the base's final database, and that item compares every flop's scan input, since the scan flop's next state includes `SI` and the table cannot hold `scan_en` at 0. The reduced revision's tree stage therefore takes the base's chain order from the base's tree stage (`chain_order_leaf.txt`) instead of ordering by its own leaves; on route-10's reduced run it reproduced the base's order file exactly, and a list with one flop moved to another chain stopped the stage in a trial. On the reduced pin database the table passed against the base's scan database (0 changes in logic and pin order), and failed with 2 changes once two scan inputs were swapped.
 - The pin comparison between the revisions (`scripts/check_pins.py`, `make check-pins`, failing on a table with one west pin moved by a track in `make case-pins`) passes on the pin-stage databases of both revisions (route-9 and its reduced run) and has not run on final databases, since the reduced revision has none.
 - The RTL check's proof is partial: 7,764 of 47,082 compare points rest on random runs, and 535 registers behind the four listed ones never changed in those runs. A full proof needs the merged registers removed from the RTL, which is frozen, and synthesis without its FSM recoding.
