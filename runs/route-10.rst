@@ -93,8 +93,13 @@ Sign-off
 --------
 
 The whole sign-off run of the GDS (``signoff run signoff/trk.toml -j 8
---record``) took about an hour at 8 threads, beside the tree and the ECO
-stage. Its printout is in ``runs/route-10/signoff.txt``.
+--record``) ran at 8 threads, beside route-11 and the ECO stage. Every
+check but the RTL check had reported after an hour, and the RTL check was
+still running after 80 minutes when this record was written, so the run
+has no verdict line and no row in ``runs/signoff.csv`` yet. Three of its
+failures are outside the pending list (the routing check, DRC M6.W.3, and
+pending rows under which nothing failed any more), so it cannot end better
+than SIGNOFF FAIL. The printout so far is in ``runs/route-10/signoff.txt``.
 
 =========================  ==============================  ==============================
 item                       route-8                         route-10

@@ -6,7 +6,7 @@
 
 The picture shows the routed base revision of run route-10: the two staggered rows of data macros above the south strip, the metadata macro at the west end of the band and the notch in the north-east. The placed floorplan of run place-3 is in `runs/place-3/layout_base.png`.
 
-**The design is not signed off.** Run route-10 (6e99bc4) took the base revision from synthesis through detailed routing, with no router violation, to filler and the GDS, and the whole sign-off run of that GDS in both modes ended SIGNOFF FAIL (`runs/route-10/signoff.txt`, figures in `runs/signoff.csv`, record `runs/route-10.rst`). Setup is met at every corner, hold at TT and SS, the static drop is 2.10% on VDD and 1.76% on VSS with M2 rails over the M1 rails, and route-8's DRC rule V1.S.3 no longer fails. It misses hold at FF by 2.1 ps on two endpoints, slew on 35 pins at SS, clock slew at TT on 61 pins, one M3 corner spacing in the routing check and a DRC rule that route-8 did not break (M6.W.3, 8 markers in the sampled windows). Every miss is listed in `signoff/pending`. The ECO stage ran on route-10's routed database at this commit and had not ended. A detailed route of the unedited routed database in a session of its own stopped on a pin without an access point that no edit had touched (DRT-1231), so the ECO's long routes on this design come from the new session's pin access on a routed database, not from the edits. Run route-11 (ea868b3) puts one buffer under each clock gate and clocks the register files with the registers; its tree passes the project's clock check on placement wires (mean 269.6 ps, skew 30.0 ps over all sinks) and its global route has no overflow, and its detailed route had not ended at this commit (`runs/route-11.rst`). The reduced revision, now made by the ECO scripts in `eco/` with the base's chain order, still did not finish its global route after the tree: the router went through four sets of 30 rounds in an hour and began to drop the clock rule, and it was stopped without a figure. The RTL is frozen at commit 88f8cf5.
+**The design is not signed off.** Run route-10 (6e99bc4) took the base revision from synthesis through detailed routing, with no router violation, to filler and the GDS, and the whole sign-off run of that GDS in both modes fails (`runs/route-10/signoff.txt`, record `runs/route-10.rst`): every check but the RTL check, still running at this commit, had reported, and three of the failures lie outside the pending list. Setup is met at every corner, hold at TT and SS, the static drop is 2.10% on VDD and 1.76% on VSS with M2 rails over the M1 rails, and route-8's DRC rule V1.S.3 no longer fails. It misses hold at FF by 2.1 ps on two endpoints, slew on 35 pins at SS, clock slew at TT on 61 pins, one M3 corner spacing in the routing check and a DRC rule that route-8 did not break (M6.W.3, 8 markers in the sampled windows). Every miss is listed in `signoff/pending`. The ECO stage ran on route-10's routed database at this commit and had not ended. A detailed route of the unedited routed database in a session of its own stopped on a pin without an access point that no edit had touched (DRT-1231), so the ECO's long routes on this design come from the new session's pin access on a routed database, not from the edits. Run route-11 (ea868b3) puts one buffer under each clock gate and clocks the register files with the registers; its tree passes the project's clock check on placement wires (mean 269.6 ps, skew 30.0 ps over all sinks) and its global route has no overflow, and its detailed route had not ended at this commit (`runs/route-11.rst`). The reduced revision, now made by the ECO scripts in `eco/` with the base's chain order, still did not finish its global route after the tree: the router went through four sets of 30 rounds in an hour and began to drop the clock rule, and it was stopped without a figure. The RTL is frozen at commit 88f8cf5.
 
 ## Targets and results
 
