@@ -184,8 +184,8 @@ is an estimate too.
      - not measured
    * - route-10 base
      - RTL 88f8cf5; SLVT tree with ICGx2 gates split at 48 into groups of 32, hold repair with the HB delay cells; 8 threads
-     - sign-off, failing (the RTL check still running), ECO running
-     - met at every corner (sign-off); +3.1 (OpenROAD, extracted)
+     - sign-off (SIGNOFF FAIL), ECO stopped
+     - +3.1 (sign-off, extracted)
      - 0
      - -2.1 at FF on 2 endpoints (sign-off)
      - 0 after the tree

@@ -93,13 +93,14 @@ Sign-off
 --------
 
 The whole sign-off run of the GDS (``signoff run signoff/trk.toml -j 8
---record``) ran at 8 threads, beside route-11 and the ECO stage. Every
-check but the RTL check had reported after an hour, and the RTL check was
-still running after 80 minutes when this record was written, so the run
-has no verdict line and no row in ``runs/signoff.csv`` yet. Three of its
-failures are outside the pending list (the routing check, DRC M6.W.3, and
-pending rows under which nothing failed any more), so it cannot end better
-than SIGNOFF FAIL. The printout so far is in ``runs/route-10/signoff.txt``.
+--record``) ran at 8 threads, beside route-11 and the ECO stage, and took
+90 minutes, 63 of them in the RTL check. It ended SIGNOFF FAIL with 22
+checks passed, failed routing, ir, drc and slack, and open clocks and
+electrical (``runs/route-10/signoff.txt``, figures in
+``runs/signoff.csv``). The ir item and part of the slack item failed only
+because pending rows stood under which nothing failed any more. The RTL
+check passed, with 7,782 of 47,217 compare points resting on random cycles
+as before. Setup slack was +3.1 ps, the same as OpenROAD's extraction.
 
 =========================  ==============================  ==============================
 item                       route-8                         route-10
@@ -150,6 +151,9 @@ iteration with no violation, on a pin that the ECO had not touched::
   [ERROR DRT-1231] Pin u_resp.g_store\[45\].response\[21\]$_DFF_P_/D does not have access point
 
 The stage listed that pin's net and started again with its wires destroyed.
+That second attempt no longer kept the routed wires as they were: it stood
+at 1,086 violations from 30% to 50% of its first iteration for 30 minutes,
+the same turn that route-7's ECO took, and it was stopped there.
 
 To find whether the edits or the session cause this, the routed database
 went through a null ECO (``scripts/eco_null.tcl``): the ECO's global-route

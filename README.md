@@ -6,7 +6,7 @@
 
 The picture shows the routed base revision of run route-10: the two staggered rows of data macros above the south strip, the metadata macro at the west end of the band and the notch in the north-east. The placed floorplan of run place-3 is in `runs/place-3/layout_base.png`.
 
-**The design is not signed off.** Run route-10 (6e99bc4) took the base revision from synthesis through detailed routing, with no router violation, to filler and the GDS, and the whole sign-off run of that GDS in both modes fails (`runs/route-10/signoff.txt`, record `runs/route-10.rst`): every check but the RTL check, still running at this commit, had reported, and three of the failures lie outside the pending list. Setup is met at every corner, hold at TT and SS, the static drop is 2.10% on VDD and 1.76% on VSS with M2 rails over the M1 rails, and route-8's DRC rule V1.S.3 no longer fails. It misses hold at FF by 2.1 ps on two endpoints, slew on 35 pins at SS, clock slew at TT on 61 pins, one M3 corner spacing in the routing check and a DRC rule that route-8 did not break (M6.W.3, 8 markers in the sampled windows). Every miss is listed in `signoff/pending`. The ECO stage ran on route-10's routed database at this commit and had not ended. A detailed route of the unedited routed database in a session of its own stopped on a pin without an access point that no edit had touched (DRT-1231), so the ECO's long routes on this design come from the new session's pin access on a routed database, not from the edits. Run route-11 (ea868b3) puts one buffer under each clock gate and clocks the register files with the registers; its tree passes the project's clock check on placement wires (mean 269.6 ps, skew 30.0 ps over all sinks) and its global route has no overflow, and its detailed route had not ended at this commit (`runs/route-11.rst`). The reduced revision, now made by the ECO scripts in `eco/` with the base's chain order, still did not finish its global route after the tree: the router went through four sets of 30 rounds in an hour and began to drop the clock rule, and it was stopped without a figure. The RTL is frozen at commit 88f8cf5.
+**The design is not signed off.** Run route-10 (6e99bc4) took the base revision from synthesis through detailed routing, with no router violation, to filler and the GDS, and the whole sign-off run of that GDS in both modes ended SIGNOFF FAIL with 22 checks passed (`runs/route-10/signoff.txt`, figures in `runs/signoff.csv`, record `runs/route-10.rst`). Setup is met at every corner (+3.1 ps), hold at TT and SS, the RTL check passes, the static drop is 2.10% on VDD and 1.76% on VSS with M2 rails over the M1 rails, and route-8's DRC rule V1.S.3 no longer fails. It misses hold at FF by 2.1 ps on two endpoints, slew on 35 pins at SS, clock slew at TT on 61 pins, one M3 corner spacing in the routing check and a DRC rule that route-8 did not break (M6.W.3, 8 markers in the sampled windows). Every miss is listed in `signoff/pending`. The ECO stage on route-10's routed database stopped on a pin without an access point, and its second attempt, with that net's wires destroyed, reworked the routing (1,086 violations halfway through its first iteration) and was stopped. A detailed route of the unedited routed database in a session of its own stopped on a pin without an access point that no edit had touched (DRT-1231), so the ECO's long routes on this design come from the new session's pin access on a routed database, not from the edits. Run route-11 (ea868b3) puts one buffer under each clock gate and clocks the register files with the registers; its tree passes the project's clock check on placement wires (mean 269.6 ps, skew 30.0 ps over all sinks) and its global route has no overflow, and its detailed route had not ended at this commit (`runs/route-11.rst`). The reduced revision, now made by the ECO scripts in `eco/` with the base's chain order, still did not finish its global route after the tree: the router went through four sets of 30 rounds in an hour and began to drop the clock rule, and it was stopped without a figure. The RTL is frozen at commit 88f8cf5.
 
 ## Targets and results
 
@@ -14,7 +14,7 @@ Figures are from the commit that last changed this file and the runs named; run 
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 1.25 ns, slack >= 0 | met at SS, TT and FF in both modes (sign-off, extracted); +3.1 ps in OpenROAD's extracted timing; +5.2 ps after repair at global route; +66.7 ps at placement | route-10 |
+| core clock, setup at SS with OCV | 1.25 ns, slack >= 0 | met at SS, TT and FF in both modes (sign-off, extracted); +3.1 ps (sign-off and OpenROAD, extracted); +5.2 ps after repair at global route; +66.7 ps at placement | route-10 |
 | hold at FF | slack >= 0 | -2.1 ps on 2 endpoints in func and shift (sign-off, extracted), met at TT and SS; +5.1 ps after repair at global route | route-10 |
 | accepted messages, both channels offered | >= 990 per 1,000 | 1000 (mean media latency 0.75 N), 999 (latency N - 1) | bench, test=workload and test=full_rate |
 | DRS lines, reads only | >= 990 per 1,000 | 997 (0.75 N), 1000 (N - 1) | same |
@@ -51,7 +51,7 @@ Figures are from the commit that last changed this file and the runs named; run 
 
 ## Open
 
-- The ECO stage (`make eco`): slow clock nets split, slew, setup and hold repair on the extracted parasitics, legalization of the new and resized cells only and an incremental global route in one session, then the detailed route in sessions of its own, which list the nets of any pin that loses its access points (DRT-1231) and start again. On route-10 its repair split 25 clock nets and added 11 slew and 65 hold buffers (hold -7.6 to +3.0 ps in OpenROAD's estimate), and its first detailed route stopped on the data pin of `u_resp.g_store[45].response[21]`, which the ECO had not touched; the second attempt was running at this commit. A null ECO, the unedited routed database through the stage's global-route setup and a detailed route in a session of its own (`scripts/eco_null.tcl`), stopped on the same pin after 20% of its first iteration with no violation, so the stop comes from pin access run again over routed wires, not from the edits. On a small stock design the same null route kept 425 of 431 nets' wires unchanged (`scripts/def_net_diff.py`). The ECO is kept out of the chain to the GDS until it routes clean.
+- The ECO stage (`make eco`): slow clock nets split, slew, setup and hold repair on the extracted parasitics, legalization of the new and resized cells only and an incremental global route in one session, then the detailed route in sessions of its own, which list the nets of any pin that loses its access points (DRT-1231) and start again. On route-10 its repair split 25 clock nets and added 11 slew and 65 hold buffers (hold -7.6 to +3.0 ps in OpenROAD's estimate), and its first detailed route stopped on the data pin of `u_resp.g_store[45].response[21]`, which the ECO had not touched; the second attempt, with that net's wires destroyed, stood at 1,086 violations from 30% to 50% of its first iteration for 30 minutes and was stopped. A null ECO, the unedited routed database through the stage's global-route setup and a detailed route in a session of its own (`scripts/eco_null.tcl`), stopped on the same pin after 20% of its first iteration with no violation, so the stop comes from pin access run again over routed wires, not from the edits. On a small stock design the same null route kept 425 of 431 nets' wires unchanged (`scripts/def_net_diff.py`). The ECO is kept out of the chain to the GDS until it routes clean.
 - The west end of the band, beside the metadata macro, was the last place to route clean (128 of 135 violations after the tenth iteration at x = 4 to 8 um, y = 30 to 40 um). At placement its cells cover half of that area, but the hold buffers of the link's input paths (413 BUFx2 in one 10 by 10 um square) bring it to 81%. A placement that capped the density there at 50% by a partial blockage failed legalization (768 cells) and was not analysed further. The router's one remaining violation is an M2 clock wire too close to the notch's obstruction.
 - Setup lost 59 ps between global route and extraction in route-7, mostly in the data path's wire delay. Route-8 and route-10 repaired at global route on wires 1.16 times heavier, the ratio that route-7's extraction measured; route-10 kept setup at every corner after extraction. Hold lost 23 ps on the same step in route-8 and 13 ps in route-10 (+5.1 to -7.6 ps in OpenROAD, -2.1 ps in sign-off), on a scan input fed from an input port.
 - The plan puts clock wires on M5 to M7 with double width and spacing. The flow keeps the rule on the trunks above the clock gates only (62 nets in route-7) and lets clock nets use M4 to M7, for the reasons in the specification (section Clock tree). Route-6 routed globally with these settings; the plan's rule was not tried again on the new power grid.
