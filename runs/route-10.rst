@@ -159,7 +159,17 @@ To find whether the edits or the session cause this, the routed database
 went through a null ECO (``scripts/eco_null.tcl``): the ECO's global-route
 setup with no edit, then a detailed route in the same session, at 4 threads.
 It stopped on the same pin at the same point, so the edits are not the
-cause. A new session runs pin access again, this time over a database whose
+cause. Two more null routes narrowed it down. With ``-no_pin_access``, so
+that the router takes the access points stored in the database instead of
+computing them again, it stopped on the same pin. Read exactly as the
+routing stage reads its input, with no global route in the session and no
+layer settings, the routed database stopped on the same pin as well::
+
+  [ERROR DRT-1231] Pin u_resp.g_store\[45\].response\[21\]$_DFF_P_/D does not have access point
+
+So any detailed route in a new session over this routed database meets the
+pin, whatever the session's global-route settings. The pin belongs to a net
+of 45 loads (``net11173``) that the first route did reach. A new session runs pin access again, this time over a database whose
 wires are all in place, while the first route computed every access point
 before any wire existed; that the routed neighbours of this pin leave it
 none is the likely cause, and it has not been confirmed pin by pin. Every

@@ -11,7 +11,10 @@ read_db [expr {[info exists ::env(ECO_NULL_INPUT)] ? $::env(ECO_NULL_INPUT) : "$
 set_thread_count $::env(THREADS)
 set block [ord::get_db_block]
 
-write_def $study/before.def
+set write_defs [expr {![info exists ::env(ECO_NULL_NO_DEF)] || !$::env(ECO_NULL_NO_DEF)}]
+if {$write_defs} {
+  write_def $study/before.def
+}
 
 # short two-pin nets away from the clock
 set destroyed {}
@@ -35,42 +38,50 @@ if {$destroy_count > 0} {
 puts "wires destroyed: [llength $destroyed]"
 
 # the ECO stage's global route setup
-source $::env(FLOW_DIR)/libraries.tcl
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M3 0.20
-set_global_routing_layer_adjustment M4-M7 0.10
-global_route -start_incremental
-global_route -end_incremental -congestion_report_file $study/congestion.rpt
+# With ECO_NULL_SKIP_GROUTE set, the routed database goes to the detailed route as
+# the routing stage reads its own input, with no global route in the session.
 set guided 0
-foreach net [$block getNets] {
-  if {[llength [$net getGuides]] > 0} {
-    incr guided
-  }
-}
-puts "nets with guides after the incremental route: $guided"
-
-# guides only on nets without wires
-if {[info exists ::env(ECO_NULL_CLEAR)] && $::env(ECO_NULL_CLEAR)} {
-  foreach net [$block getNets] {
-    if {[$net getWire] != "NULL"} {
-      $net clearGuides
-    }
-  }
+if {![info exists ::env(ECO_NULL_SKIP_GROUTE)] || !$::env(ECO_NULL_SKIP_GROUTE)} {
+  source $::env(FLOW_DIR)/libraries.tcl
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M2-M3 0.20
+  set_global_routing_layer_adjustment M4-M7 0.10
+  global_route -start_incremental
+  global_route -end_incremental -congestion_report_file $study/congestion.rpt
   set guided 0
   foreach net [$block getNets] {
     if {[llength [$net getGuides]] > 0} {
       incr guided
     }
   }
-  puts "nets with guides after clearing the routed ones: $guided"
+  puts "nets with guides after the incremental route: $guided"
+
+  # guides only on nets without wires
+  if {[info exists ::env(ECO_NULL_CLEAR)] && $::env(ECO_NULL_CLEAR)} {
+    foreach net [$block getNets] {
+      if {[$net getWire] != "NULL"} {
+        $net clearGuides
+      }
+    }
+    set guided 0
+    foreach net [$block getNets] {
+      if {[llength [$net getGuides]] > 0} {
+        incr guided
+      }
+    }
+    puts "nets with guides after clearing the routed ones: $guided"
+  }
 }
 puts "global route: [expr {[clock seconds] - $start}] s"
 
 set route_start [clock seconds]
-detailed_route -output_drc $study/drc.rpt -verbose 1
+set route_options [expr {[info exists ::env(ECO_NULL_ROUTE_OPTIONS)] ? $::env(ECO_NULL_ROUTE_OPTIONS) : ""}]
+detailed_route -output_drc $study/drc.rpt -verbose 1 {*}$route_options
 set route_time [expr {[clock seconds] - $route_start}]
 
-write_def $study/after.def
+if {$write_defs} {
+  write_def $study/after.def
+}
 set file [open $study/summary.txt w]
 puts $file "wires destroyed before the route: [llength $destroyed] ($destroyed)"
 puts $file "nets with guides: $guided"

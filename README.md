@@ -51,7 +51,7 @@ Figures are from the commit that last changed this file and the runs named; run 
 
 ## Open
 
-- The ECO stage (`make eco`): slow clock nets split, slew, setup and hold repair on the extracted parasitics, legalization of the new and resized cells only and an incremental global route in one session, then the detailed route in sessions of its own, which list the nets of any pin that loses its access points (DRT-1231) and start again. On route-10 its repair split 25 clock nets and added 11 slew and 65 hold buffers (hold -7.6 to +3.0 ps in OpenROAD's estimate), and its first detailed route stopped on the data pin of `u_resp.g_store[45].response[21]`, which the ECO had not touched; the second attempt, with that net's wires destroyed, stood at 1,086 violations from 30% to 50% of its first iteration for 30 minutes and was stopped. A null ECO, the unedited routed database through the stage's global-route setup and a detailed route in a session of its own (`scripts/eco_null.tcl`), stopped on the same pin after 20% of its first iteration with no violation, so the stop comes from pin access run again over routed wires, not from the edits. On a small stock design the same null route kept 425 of 431 nets' wires unchanged (`scripts/def_net_diff.py`). The ECO is kept out of the chain to the GDS until it routes clean.
+- The ECO stage (`make eco`): slow clock nets split, slew, setup and hold repair on the extracted parasitics, legalization of the new and resized cells only and an incremental global route in one session, then the detailed route in sessions of its own, which list the nets of any pin that loses its access points (DRT-1231) and start again. On route-10 its repair split 25 clock nets and added 11 slew and 65 hold buffers (hold -7.6 to +3.0 ps in OpenROAD's estimate), and its first detailed route stopped on the data pin of `u_resp.g_store[45].response[21]`, which the ECO had not touched; the second attempt, with that net's wires destroyed, stood at 1,086 violations from 30% to 50% of its first iteration for 30 minutes and was stopped. A null ECO, the unedited routed database through the stage's global-route setup and a detailed route in a session of its own (`scripts/eco_null.tcl`), stopped on the same pin after 20% of its first iteration with no violation, and so did the same route with `-no_pin_access` and a detailed route of the routed database read exactly as the routing stage reads its input, so any new session's detailed route over the routed database meets that pin, whatever the edits or the global-route setup. On a small stock design the same null route kept 425 of 431 nets' wires unchanged (`scripts/def_net_diff.py`). The ECO is kept out of the chain to the GDS until it routes clean.
 - The west end of the band, beside the metadata macro, was the last place to route clean (128 of 135 violations after the tenth iteration at x = 4 to 8 um, y = 30 to 40 um). At placement its cells cover half of that area, but the hold buffers of the link's input paths (413 BUFx2 in one 10 by 10 um square) bring it to 81%. A placement that capped the density there at 50% by a partial blockage failed legalization (768 cells) and was not analysed further. The router's one remaining violation is an M2 clock wire too close to the notch's obstruction.
 - Setup lost 59 ps between global route and extraction in route-7, mostly in the data path's wire delay. Route-8 and route-10 repaired at global route on wires 1.16 times heavier, the ratio that route-7's extraction measured; route-10 kept setup at every corner after extraction. Hold lost 23 ps on the same step in route-8 and 13 ps in route-10 (+5.1 to -7.6 ps in OpenROAD, -2.1 ps in sign-off), on a scan input fed from an input port.
 - The plan puts clock wires on M5 to M7 with double width and spacing. The flow keeps the rule on the trunks above the clock gates only (62 nets in route-7) and lets clock nets use M4 to M7, for the reasons in the specification (section Clock tree). Route-6 routed globally with these settings; the plan's rule was not tried again on the new power grid.
