@@ -169,7 +169,7 @@ layer settings, the routed database stopped on the same pin as well::
 
 So any detailed route in a new session over this routed database meets the
 pin, whatever the session's global-route settings. The pin belongs to a net
-of 45 loads (``net11173``) that the first route did reach. A new session runs pin access again, this time over a database whose
+of 45 loads (``net11173``), which the first route connected (sign-off's LVS found no open). A new session runs pin access again, this time over a database whose
 wires are all in place, while the first route computed every access point
 before any wire existed; that the routed neighbours of this pin leave it
 none is the likely cause, and it has not been confirmed pin by pin. Every
