@@ -427,9 +427,13 @@ Clock tree
 ``clk`` enters at the middle of the south edge, and ``reg_clk`` beside it at
 the register port. Clock nets route on M4 to M7, and the trunks above the
 clock gates, the nets of 20 um or more that reach no register, have double
-spacing on M5 to M7 and double width on M6 and M7. M5 keeps its own width
-because every layer is rectangle-only and double-width M5 wires met their vias
-in notched shapes that detailed routing of route-6 left as 111 violations.
+spacing on M5 to M7 at the minimum width of each layer. The rule is set at
+global route. Every layer is rectangle-only, and double-width M5 wires met
+their vias in notched shapes that detailed routing of route-6 left as 111
+violations; double-width M6 wires broke the deck's M6.W.3 in route-10 at their
+line ends, which the deck flags at every even multiple of the minimum width,
+and the technology LEF's width table allows no width between one and five
+times the minimum on M6 and M7.
 Held to M5 to M7, the clock nets had M6 as their
 only west-east layer, the same layer that alone crosses the macro rows, and
 global route of route-3 overflowed there; below the clock gates the rule was

@@ -518,63 +518,6 @@ detailed_placement
 check_placement -verbose
 global_connect
 
-# clock nets at double width and spacing
-# M5 keeps its own width. Every layer is rectangle-only, and a double-width M5 wire
-# met its vias in notched shapes that detailed routing of route-6 could not clear
-# (111 markers, all on clock trunks).
-set widths {}
-set spacings {}
-foreach name {M2 M3 M4 M5 M6 M7} {
-  set layer [$tech findLayer $name]
-  set width_factor [expr {$name in {M6 M7} ? 2 : 1}]
-  set spacing_factor [expr {$name in {M5 M6 M7} ? 2 : 1}]
-  lappend widths $name [expr {$width_factor * double([$layer getWidth]) / $dbu}]
-  lappend spacings $name [expr {$spacing_factor * double([$layer getSpacing]) / $dbu}]
-}
-create_ndr -name clock_double -width $widths -spacing $spacings
-
-# The rule goes on the trunks only. On all 5,500 clock nets of route-1 it left
-# global route with overflow after 30 rounds, and the router dropped it net by net.
-# The clock network is traced from the clock ports through buffers and clock gates,
-# and a trunk is a net of it that reaches no register or register file and spans
-# 20 um or more. With every net that reaches no register, the 2,941 nets inside the
-# leaf balancing chains, whose buffers stand side by side, took the rule too (3,685
-# nets), and global route of route-2 again dropped it net by net after 30 rounds.
-set rule [$block findNonDefaultRule clock_double]
-set pending {}
-foreach port_name {clk reg_clk} {
-  lappend pending [[$block findBTerm $port_name] getNet]
-}
-set trunks 0
-while {$pending != {}} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  set leaf 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[regexp {^(BUF|ICG)} [$master getName]] && [[$iterm getMTerm] getName] in {A CLK}} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
-          lappend pending [$output getNet]
-        }
-      }
-    } elseif {[$master isBlock] || [$master isSequential]} {
-      set leaf 1
-    }
-  }
-  set box [$net getTermBBox]
-  set span [expr {double([$box dx] + [$box dy]) / $dbu}]
-  if {!$leaf && [$net getBTerms] == {} && $span >= 20.0} {
-    $net setNonDefaultRule $rule
-    incr trunks
-  }
-}
-puts "clock trunks at double width and spacing: $trunks"
-
 # tree figures
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $out/cts.rpt

@@ -44,42 +44,77 @@ detailed_placement
 check_placement -verbose
 global_connect
 
-# the clock rule on the trunks above the clock gates only
-# Global route of route-3's tree dropped the double-width rule, after 30 rounds,
-# from the roots of the gated trees in the response store and the table, which
-# stand in the densest logic. The rule stays on the trunks from the port to the
-# clock gates and leaf buffers; the nets below a clock gate lose it.
+# the clock rule on the trunks
+# Trunks route at double spacing on M5 to M7, so that the nets beside them couple
+# less into the clock, at the minimum width on every layer. Every layer is
+# rectangle-only, and a double-width M5 wire met its vias in notched shapes that
+# detailed routing of route-6 could not clear (111 markers, all on clock trunks).
+# Double width on M6 and M7 broke the deck's M6.W.3 in route-10 at every line end,
+# since the deck flags an M6 or M7 edge of an even multiple of the minimum width
+# across the wire, and the technology LEF's width table allows no width between
+# one and five times the minimum on those layers.
+# A trunk is a net traced from the clock ports through buffers up to the clock gate
+# inputs, that reaches no register or register file and spans 20 um or more. On
+# all 5,500 clock nets of route-1 the rule left global route with overflow after 30
+# rounds, and the router dropped it net by net; on the 3,685 nets that reach no
+# register, the leaf balancing chains included, route-2 did the same; and on the
+# roots of the gated trees in the response store and the table, which stand in the
+# densest logic, route-3 dropped it after 30 rounds. So the nets below a clock gate
+# never take it. The rule is set here, where routing starts, and no net keeps a
+# rule from an earlier stage.
 set block [ord::get_db_block]
-set below_gates {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend below_gates [[$inst findITerm GCLK] getNet]
-  }
-}
-set relaxed 0
-while {$below_gates != {}} {
-  set net [lindex $below_gates 0]
-  set below_gates [lrange $below_gates 1 end]
-  if {[$net getNonDefaultRule] != "NULL"} {
-    $net setNonDefaultRule NULL
-    incr relaxed
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-      set output [[$iterm getInst] findITerm Y]
-      if {[$output getNet] != "NULL"} {
-        lappend below_gates [$output getNet]
-      }
-    }
-  }
-}
-set kept 0
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] != "NULL"} {
-    incr kept
+    $net setNonDefaultRule NULL
   }
 }
-puts "clock rule taken off $relaxed nets below clock gates, kept on $kept trunks"
+set widths {}
+set spacings {}
+foreach name {M2 M3 M4 M5 M6 M7} {
+  set layer [$tech findLayer $name]
+  set spacing_factor [expr {$name in {M5 M6 M7} ? 2 : 1}]
+  lappend widths $name [expr {double([$layer getWidth]) / $dbu}]
+  lappend spacings $name [expr {$spacing_factor * double([$layer getSpacing]) / $dbu}]
+}
+create_ndr -name clock_trunk -width $widths -spacing $spacings
+set rule [$block findNonDefaultRule clock_trunk]
+set pending {}
+foreach port_name {clk reg_clk} {
+  lappend pending [[$block findBTerm $port_name] getNet]
+}
+set trunks 0
+while {$pending != {}} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[regexp {^BUF} [$master getName]] && [[$iterm getMTerm] getName] == "A"} {
+      set output [$inst findITerm Y]
+      if {[$output getNet] != "NULL"} {
+        lappend pending [$output getNet]
+      }
+    } elseif {[$master isBlock] || [$master isSequential]} {
+      set leaf 1
+    }
+  }
+  set box [$net getTermBBox]
+  set span [expr {double([$box dx] + [$box dy]) / $dbu}]
+  if {!$leaf && [$net getBTerms] == {} && $span >= 20.0} {
+    $net setNonDefaultRule $rule
+    incr trunks
+  }
+}
+puts "clock rule clock_trunk on $trunks trunks"
+if {$trunks == 0} {
+  error "no clock trunk was found for the clock rule"
+}
 
 # Clock nets route on M4 to M7. With M5 to M7 alone, M6 was their only west-east
 # layer: a global route of route-3's tree left 2,236 overflow after three rounds,
@@ -185,8 +220,12 @@ proc record_cells {} {
 record_cells
 global_route -start_incremental
 # Route-8 met the slew limit here and read 60 pins over it at SS after extraction,
-# so the repair aims 15% under it.
-repair_design -slew_margin 15 -cap_margin 10
+# so the repair aims 15% under it. Route-10, repaired so, still read 35 pins over
+# at SS after extraction; its worst were one-load nets of 113 to 144 um from an
+# input buffer or an inverter across the die (net12016: 141 um, 44.9 fF of
+# extracted wire, 0.370 ns at its register's D pin), which break the limit from
+# about 110 um. Wires are therefore cut at 80 um, whatever the estimate says.
+repair_design -slew_margin 15 -cap_margin 10 -max_wire_length 80
 repair_timing -setup -setup_margin 5 -repair_tns 100
 if {[catch {repair_hold 5 5} message]} {
   puts "hold repair stopped: $message"
