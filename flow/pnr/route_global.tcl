@@ -225,6 +225,13 @@ global_route -start_incremental
 # input buffer or an inverter across the die (net12016: 141 um, 44.9 fF of
 # extracted wire, 0.370 ns at its register's D pin), which break the limit from
 # about 110 um. Wires are therefore cut at 80 um, whatever the estimate says.
+# The rest of route-10's misses, and all of them at TT and FF, lay on one net:
+# a BUFx10 driving 90 loads over a span of 30 um (net9039), with 114 ps at the
+# driver and 333 ps at its far pins at SS (347 ps at FF) through 14.7 fF of
+# extracted wire; that wire delay grows with the tree's length and its load, so
+# nets are held to 32 loads here, a limit of the flow and not of the SDC.
+# (scripts/slew_nets.tcl lists each net behind a slew miss.)
+set_max_fanout 32 [current_design]
 repair_design -slew_margin 15 -cap_margin 10 -max_wire_length 80
 repair_timing -setup -setup_margin 5 -repair_tns 100
 if {[catch {repair_hold 5 5} message]} {
