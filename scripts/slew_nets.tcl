@@ -55,6 +55,7 @@ proc spef_resistance {file names} {
 }
 
 set out [open $::env(OUT) w]
+puts $out "written by scripts/slew_nets.tcl from [file tail $::env(ODB)] and [file tail $::env(SPEF)] at $::env(CORNER)"
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set scratch $::env(OUT).violators
