@@ -219,20 +219,23 @@ proc record_cells {} {
 
 record_cells
 global_route -start_incremental
-# Route-8 met the slew limit here and read 60 pins over it at SS after extraction,
-# so the repair aims 15% under it. Route-10, repaired so, still read 35 pins over
-# at SS after extraction; its worst were one-load nets of 113 to 144 um from an
-# input buffer or an inverter across the die (net12016: 141 um, 44.9 fF of
-# extracted wire, 0.370 ns at its register's D pin), which break the limit from
-# about 110 um. Wires are therefore cut at 80 um, whatever the estimate says.
-# The rest of route-10's misses, and all of them at TT and FF, lay on one net:
-# a BUFx10 driving 90 loads over a span of 30 um (net9039), with 114 ps at the
-# driver and 333 ps at its far pins at SS (347 ps at FF) through 14.7 fF of
-# extracted wire; that wire delay grows with the tree's length and its load, so
-# nets are held to 32 loads here, a limit of the flow and not of the SDC.
-# (scripts/slew_nets.tcl lists each net behind a slew miss.)
+# Route-8 met the slew limit here with no margin and read 60 pins over it at SS
+# after extraction; route-10, repaired 15% under it, still read 35 pins over at
+# SS (scripts/slew_nets.tcl lists each net behind a miss).
+# Ten of route-10's eleven nets behind those misses were one-load nets of 113 to
+# 144 um from an input buffer or an inverter across the die; their extracted
+# capacitance was 1.24 to 1.59 times what their span gives at 0.2 fF/um, the
+# estimate's rate here, and their worst slew 1.36 times the 15% target. The repair
+# therefore aims 30% under the limit. Cutting every wire at 80 um instead, in the
+# first try of route-12, found 2,312 long wires, placed 2,701 buffers, and 7 of
+# them could not be legalized among the locked cells.
+# The other net, behind every TT and FF miss, was one BUFx10 driving 90 loads over
+# a span of 30 um (net9039), with 114 ps at the driver and 333 ps at its far pins
+# at SS (347 ps at FF) through 14.7 fF of extracted wire; that wire delay grows
+# with the tree's length and load, so nets are held to 32 loads here, a limit of
+# the flow and not of the SDC.
 set_max_fanout 32 [current_design]
-repair_design -slew_margin 15 -cap_margin 10 -max_wire_length 80
+repair_design -slew_margin 30 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
 if {[catch {repair_hold 5 5} message]} {
   puts "hold repair stopped: $message"
