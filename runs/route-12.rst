@@ -1,0 +1,56 @@
+Twelfth pass: clock rule at minimum width, slew repair from route-10's misses
+==============================================================================
+
+Run route-12 takes route-11's shift-stage database (ea868b3's tree, route-10's
+placement) and runs only the global-route stage again, with two changes made
+for route-10's sign-off misses. Upstream stages were not run again
+(``make -o`` on their databases); the global-route stage is the committed one
+named in each try.
+
+Causes read from route-10
+-------------------------
+
+DRC M6.W.3 (8 markers in the deck's sampled windows). The deck flags every M6
+edge across a wire whose length is an even multiple of the 32 nm minimum width
+(64, 128, ... nm), and M7 likewise. The clock rule gave the trunks 64 nm on M6
+and M7, so every line end of a trunk wire on M6 is such an edge; the three
+markers looked up lie on clock trunk nets. The technology LEF's width table on
+M6 and M7 allows 32, 160, 288 ... nm, so no width between one and five times
+the minimum is legal there. The rule now keeps the minimum width on every layer
+and double spacing on M5 to M7, and it is set at the global-route stage, where
+routing starts, from the same trace of trunks (d4bb30f).
+
+Slew (35 pins at SS, 17 at TT, 31 at FF). ``scripts/slew_nets.tcl`` on
+route-10's final database with sign-off's SPEF at SS and FF
+(``runs/route-10/slew_nets_SS.txt``, ``runs/route-10/slew_nets_FF.txt``) puts
+the 35 SS pins on 11 nets and the 31 FF pins on one:
+
+- ten one-load nets of 113 to 144 um, eight from an input port's BUFx2 to a
+  register at the other side of the die and two from an INVx2 to an output
+  buffer, with 34.5 to 44.9 fF of extracted capacitance, 1.24 to 1.59 times
+  what their span gives at the estimate's 0.2 fF/um, and 322 to 370 ps at the
+  load where the repair had aimed at 272 ps;
+- one BUFx10 driving 90 loads over a span of 30 um (net9039), 114 ps at the
+  driver and 333 ps at the far pins at SS, 23 ps and 348 ps at FF, through
+  14.7 fF of extracted wire and 7.6 kOhm of resistors in all: a slew made by
+  the wire tree, not by the driver.
+
+First try (d4bb30f)
+-------------------
+
+The repair cut every wire at 80 um. Global route before repair had no
+overflow (1,205,830 um), with the clock rule on 102 trunks, and read -49.6 ps
+setup. The repair found 180 slew violations and 2,312 long wires and placed
+2,701 buffers on 2,324 nets; legalization of the new cells among the locked
+ones then failed on 7 of the wire buffers (DPL-0036) and the stage stopped.
+The stage's log was overwritten afterwards; these figures were read from it
+before that.
+
+Second try (759a315)
+--------------------
+
+The repair aims 30% under the slew limit (15% before), since the worst of the
+long nets read 1.36 times the old target, and holds nets to 32 loads in the
+flow, not in the SDC, for the 90-load net.
+
+Results of the second try are below when it has ended.
