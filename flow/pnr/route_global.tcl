@@ -231,10 +231,11 @@ global_route -start_incremental
 # them could not be legalized among the locked cells.
 # The other net, behind every TT and FF miss, was one BUFx10 driving 90 loads over
 # a span of 30 um (net9039), with 114 ps at the driver and 333 ps at its far pins
-# at SS (347 ps at FF) through 14.7 fF of extracted wire; that wire delay grows
-# with the tree's length and load, so nets are held to 32 loads here, a limit of
-# the flow and not of the SDC.
-set_max_fanout 32 [current_design]
+# at SS (347 ps at FF) through 14.7 fF of extracted wire, a slew made by the wire
+# tree; the 30% margin reaches it too. Holding every net to 32 loads instead, in
+# route-12's second try, buffered 175 nets over that count and took setup from
+# -49.6 to -210.2 ps before the setup repair, whose incremental route then
+# stopped on GRT-0228.
 repair_design -slew_margin 30 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
 if {[catch {repair_hold 5 5} message]} {
