@@ -232,10 +232,11 @@ global_route -start_incremental
 # The other net, behind every TT and FF miss, was one BUFx10 driving 90 loads over
 # a span of 30 um (net9039), with 114 ps at the driver and 333 ps at its far pins
 # at SS (347 ps at FF) through 14.7 fF of extracted wire, a slew made by the wire
-# tree; the 30% margin reaches it too. Holding every net to 32 loads instead, in
-# route-12's second try, buffered 175 nets over that count and took setup from
-# -49.6 to -210.2 ps before the setup repair, whose incremental route then
-# stopped on GRT-0228.
+# tree, which the 30% margin should reach too. Route-12's second try also held
+# every net to 32 loads: the repair found 431 nets over the slew target and 175
+# over the load count, placed 984 buffers on 538 nets, and left setup at -210.2 ps
+# (-49.6 ps before it); the setup repair's incremental route then stopped on
+# GRT-0228. The load limit is left out until the two causes are told apart.
 repair_design -slew_margin 30 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
 if {[catch {repair_hold 5 5} message]} {
