@@ -127,6 +127,23 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
+# and every net whose wire is split on its own pin at a window edge of the router
+# On a database that has wires, the router's first three iterations keep routed
+# nets and work in windows of seven gcells at offsets of 0, -2 and -5 gcells, and
+# each window takes the pins that its nets' wire ends touch. A wire split at a
+# window edge that lies on the net's own pin pulls the pin into a window that
+# holds none of its access points, and the route stops with DRT-1231 on a net
+# that no edit touched (runs/eco-1.rst). Those nets are routed again.
+source $::env(FLOW_DIR)/split_pin_nets.tcl
+set edge_nets 0
+foreach net [split_pin_nets $block {0 -2 -5}] {
+  if {[$net getWire] != "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr edge_nets
+    incr rerouted
+  }
+}
+puts "wires split on their own pins at window edges: $edge_nets"
 puts "ECO: $changed cells new or resized, wires of $rerouted nets destroyed"
 set file [open $report a]
 puts $file [format "after repair, new wires estimated: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
