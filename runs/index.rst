@@ -164,6 +164,24 @@ is an estimate too.
      - 0 after 16 rounds after the tree
      - 1 router marker; DRC deck 277 markers of 4 rules, at the first core M5 strap
      - 11,675 um2 cells, 59.80%
+   * - eco-1
+     - route-10's routed database, no edit; wires of the nets split on their own pins at the router's window edges destroyed (3, then 38); 4 threads
+     - detailed route in a session of its own
+     - not measured
+     - not measured
+     - not measured
+     - not run
+     - 38 nets: 0 router violations after 6 iterations (3,772 s); 3 nets: DRT-1231 in iteration 1
+     - not measured
+   * - route-12 base
+     - route-11's shift-stage database; clock rule at minimum width with double spacing on M5 to M7, set at global route; slew repair changed three times (80 um wire cut; 30% margin with a 32-load limit; 30% margin alone); 3 to 8 threads
+     - global route with repair (see the record for each try)
+     - -49.6 before repair in the first try; the rest in the record
+     - see the record
+     - see the record
+     - 0 before repair in each try
+     - not run
+     - not measured
    * - route-11 base
      - route-10's placement; one BUFx16f under each clock gate, gates copied beyond 50 um, one level out of the tree's top, register files aimed at the registers' target; 3 threads to global route
      - global route after repair (detailed route running)
@@ -239,4 +257,7 @@ global route, routed clean, and its whole sign-off run), ``route-9.rst``
 out of the top), ``route-10.rst`` (the SLVT tree with split gates, routed
 clean, its whole sign-off run and the ECO's stop on pin access) and
 ``route-11.rst`` (the tree of tree-2 with the register files on the target,
-to global route), with excerpts in the folders of the same names.
+to global route), ``route-12.rst`` (the clock rule at minimum width and the
+causes of route-10's slew misses, at global route) and ``eco-1.rst`` (why a
+new detailed route of a routed database stops on DRT-1231, and the remedy),
+with excerpts in the folders of the same names.
