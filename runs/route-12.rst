@@ -49,8 +49,34 @@ before that.
 Second try (759a315)
 --------------------
 
-The repair aims 30% under the slew limit (15% before), since the worst of the
-long nets read 1.36 times the old target, and holds nets to 32 loads in the
-flow, not in the SDC, for the 90-load net.
+The repair aimed 30% under the slew limit (15% before), since the worst of
+the long nets read 1.36 times the old target, and held nets to 32 loads in
+the flow, not in the SDC, for the 90-load net. Global route before repair
+again had no overflow. The repair found 431 nets over the slew target and 175
+over the load count, resized 92 cells and placed 984 buffers on 538 nets, and
+left setup at -210.2 ps on 1,317 endpoints (worst at
+``u_table.candidate_index[1]``); the setup repair's incremental route then
+stopped on GRT-0228 (an edge usage of 65,535 against 3,300). The stage's log is
+kept outside the repository; these figures were read from it.
 
-Results of the second try are below when it has ended.
+Third try (2fcb4c4)
+-------------------
+
+The 30% margin alone, without the load limit. Global route before repair had
+no overflow. The repair found 440 slew violations, resized 92 cells and placed
+736 buffers on 372 nets, and setup stood at -52.9 ps on 140 endpoints before
+the setup repair (-49.6 ps in the first try before any repair), so the load
+limit, not the margin, cost the second try its 160 ps. The setup repair ended
+at +5.0 ps and the hold repair at +5.4 ps with 12 buffers, both on estimated
+wires. Legalization of the 768 new and resized cells among the locked ones
+then failed on 5 of the wire buffers (``wire17607``, ``wire17608``,
+``wire17609``, ``wire17611``, ``wire17707``), with a search window of 500
+sites and 100 rows, and the stage stopped; as in the first try, only buffers
+placed for long wires failed. Where they stood was not looked up, since the
+stage wrote no database on that failure; it now keeps one
+(``5_1_grt_legalize_failed.odb``). That the CAM fence, which took 99 of the
+new cells, had no room left for them is a guess that the kept database would
+settle.
+
+Not run: detailed routing of any try, and so the DRC and slew figures that the
+changes were made for.

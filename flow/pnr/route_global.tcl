@@ -186,6 +186,8 @@ proc legalize_new_cells {} {
     $inst setPlacementStatus PLACED
   }
   if {$failed} {
+    # the database is kept, so that the cells that found no site can be looked up
+    write_db $::out/5_1_grt_legalize_failed.odb
     error "legalization of the new cells failed: $message"
   }
   check_placement -verbose
