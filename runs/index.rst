@@ -184,7 +184,7 @@ is an estimate too.
      - not measured
    * - route-11 base
      - route-10's placement; one BUFx16f under each clock gate, gates copied beyond 50 um, one level out of the tree's top, register files aimed at the registers' target; 3 threads to global route
-     - global route after repair (detailed route running)
+     - global route after repair (detailed route started twice, ended neither time)
      - +5.0 (global route, estimated wires)
      - 0
      - +5.0 (global route, estimated wires)

@@ -68,6 +68,14 @@ threads.
 Not run
 -------
 
-The detailed route was started at 6 threads after route-10's had ended; no
+The detailed route was started twice, and neither attempt ended, so no
 routed, extracted or sign-off figure of route-11 exists at this commit. The
-clock check has run only on placement wires.
+first, at 6 threads on a loaded machine, reached iteration 6 (violations
+58,787, 18,847, 17,597, 2,639, 1,109 and 556 after iterations 0 to 5) when the
+session ended. The second, at 8 threads from the same global route, repeated
+those counts (18,847 after iteration 1, 1 h 44 min in) and was stopped halfway
+through iteration 2 (13,994 violations), since it could not end before the
+session's landing, to free its cores for route-12's global route. Route-10's
+router took 30 minutes for its iteration 0 at 8 threads where route-11's took
+80 at 6, with about the same processor time (3 h 44 min against 3 h 49 min).
+The clock check has run only on placement wires.

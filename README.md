@@ -6,7 +6,7 @@
 
 The picture shows the routed base revision of run route-10: the two staggered rows of data macros above the south strip, the metadata macro at the west end of the band and the notch in the north-east. The placed floorplan of run place-3 is in `runs/place-3/layout_base.png`.
 
-**The design is not signed off.** Run route-10 (6e99bc4) took the base revision from synthesis through detailed routing, with no router violation, to filler and the GDS, and the whole sign-off run of that GDS in both modes ended SIGNOFF FAIL with 22 checks passed (`runs/route-10/signoff.txt`, figures in `runs/signoff.csv`, record `runs/route-10.rst`). Setup is met at every corner (+3.1 ps), hold at TT and SS, the RTL check passes, the static drop is 2.10% on VDD and 1.76% on VSS with M2 rails over the M1 rails, and route-8's DRC rule V1.S.3 no longer fails. It misses hold at FF by 2.1 ps on two endpoints, slew on 35 pins at SS, clock slew at TT on 61 pins, one M3 corner spacing in the routing check and DRC rule M6.W.3 (8 markers in the sampled windows). Every miss is listed in `signoff/pending`, and the causes of two of them are now found and changed in the flow, not yet routed: the clock rule's 64 nm M6 and M7 wires made every trunk line end an edge that M6.W.3 flags, so trunks keep the minimum width with double spacing, set at global route (d4bb30f); and the slew misses lay on ten one-load nets of 113 to 144 um and one 90-load net (`scripts/slew_nets.tcl`, `runs/route-12.rst`), so the repair at global route aims 30% under the limit instead of 15%. Run route-12 tried that stage on route-11's tree three times: a cut of every wire at 80 um failed legalization, a 32-load limit with the 30% margin left setup at -210.2 ps and stopped in the setup repair, and the 30% margin alone (2fcb4c4) ended its repair at +5.0 ps setup and +5.4 ps hold on estimated wires but could not legalize 5 of its wire buffers among the locked cells, so no try has reached detailed routing; the stage now keeps its database on that failure for the lookup that was not made. The ECO's long detailed routes are explained: a new detailed route over a routed database stops on any pin whose own net's wire is split at a window edge of the router's first three iterations, and with those 38 nets' wires destroyed a null ECO on route-10 routed to 0 violations in 3,772 s (`runs/eco-1.rst`); the ECO stage now does the same, and has not yet run with it. Run route-11 (ea868b3) puts one buffer under each clock gate and clocks the register files with the registers; its tree passes the project's clock check on placement wires (mean 269.6 ps, skew 30.0 ps over all sinks) and its global route has no overflow, but its detailed route, started twice, was stopped both times by the end of a session, in iterations 6 and 2, so it has no routed figure (`runs/route-11.rst`). The reduced revision, made by the ECO scripts in `eco/` with the base's chain order, still did not finish its global route after the tree: the router went through four sets of 30 rounds in an hour and began to drop the clock rule, and it was stopped without a figure. The RTL is frozen at commit 88f8cf5.
+**The design is not signed off.** Run route-10 (6e99bc4) took the base revision from synthesis through detailed routing, with no router violation, to filler and the GDS, and the whole sign-off run of that GDS in both modes ended SIGNOFF FAIL with 22 checks passed (`runs/route-10/signoff.txt`, figures in `runs/signoff.csv`, record `runs/route-10.rst`). Setup is met at every corner (+3.1 ps), hold at TT and SS, the RTL check passes, the static drop is 2.10% on VDD and 1.76% on VSS with M2 rails over the M1 rails, and route-8's DRC rule V1.S.3 no longer fails. It misses hold at FF by 2.1 ps on two endpoints, slew on 35 pins at SS, clock slew at TT on 61 pins, one M3 corner spacing in the routing check and DRC rule M6.W.3 (8 markers in the sampled windows). Every miss is listed in `signoff/pending`, and the causes of two of them are now found and changed in the flow, not yet routed: the clock rule's 64 nm M6 and M7 wires made every trunk line end an edge that M6.W.3 flags, so trunks keep the minimum width with double spacing, set at global route (d4bb30f); and the slew misses lay on ten one-load nets of 113 to 144 um and one 90-load net (`scripts/slew_nets.tcl`, `runs/route-12.rst`), so the repair at global route aims 30% under the limit instead of 15%. Run route-12 tried that stage on route-11's tree three times: a cut of every wire at 80 um failed legalization, a 32-load limit with the 30% margin left setup at -210.2 ps and stopped in the setup repair, and the 30% margin alone (2fcb4c4) ended its repair at +5.0 ps setup and +5.4 ps hold on estimated wires but could not legalize 5 of its wire buffers among the locked cells, so no try has reached detailed routing; the stage now keeps its database on that failure for the lookup that was not made. The ECO's long detailed routes are explained: a new detailed route over a routed database stops on any pin whose own net's wire is split at a window edge of the router's first three iterations, and with those 38 nets' wires destroyed a null ECO on route-10 routed to 0 violations in 3,772 s (`runs/eco-1.rst`); the ECO stage now does the same, and has not yet run with it. Run route-11 (ea868b3) puts one buffer under each clock gate and clocks the register files with the registers; its tree passes the project's clock check on placement wires (mean 269.6 ps, skew 30.0 ps over all sinks) and its global route has no overflow, but its detailed route, started twice, ended neither time (stopped by the end of a session in iteration 6, and halfway through iteration 2 to free its cores), so it has no routed figure (`runs/route-11.rst`). The reduced revision, made by the ECO scripts in `eco/` with the base's chain order, still did not finish its global route after the tree: the router went through four sets of 30 rounds in an hour and began to drop the clock rule, and it was stopped without a figure. The RTL is frozen at commit 88f8cf5.
 
 ## Targets and results
 
