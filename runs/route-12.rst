@@ -78,5 +78,27 @@ stage wrote no database on that failure; it now keeps one
 new cells, had no room left for them is a guess that the kept database would
 settle.
 
+Fourth try (51115d7, 8 threads)
+-------------------------------
+
+The third try's stage again, to get the database that it now keeps. It
+repeated the third try's figures exactly (440 slew violations, 736 buffers on
+372 nets, +5.0 ps setup and +5.4 ps hold before legalization) and failed on the
+same 5 buffers. In ``5_1_grt_legalize_failed.odb`` all five stand at
+y = 183.87 um, the top edge of the core and so outside every row, at
+x = 54.3 to 70.3 um; they are BUFx6f to BUFx12 on one- to five-load nets. The
+CAM fence spans x = 11.88 to 101.93 um and y = 93.82 to 183.87 um. The fence
+test that joins new cells to its group takes a half-open box, so a cell whose
+origin is on the fence's top edge joins nothing; a cell in no group may not
+stand inside the exclusive fence, and the nearest site outside it lay 31 um
+away in x and 90 um in y, beyond the legalizer's window of 500 sites (27 um)
+and 100 rows. The guess of the third try, that the fence had no room left, is
+refuted: the repair put the buffers on the core's edge, where they missed the
+fence by the edge alone.
+
+The stage now moves every cell that is not locked into the core's rows before
+the fence test and legalization (``clamp_to_core`` in the global-route stage);
+the stages before it are unchanged.
+
 Not run: detailed routing of any try, and so the DRC and slew figures that the
 changes were made for.

@@ -169,6 +169,33 @@ report_worst_slack -min -digits 1 >> $report
 # buffers with all cells free moved cells by 7,020 um in all, and the route that
 # followed, incremental or whole, did not converge in 30 rounds and went on dropping
 # the clock rule net by net (over 75 minutes without a figure).
+# The repair may place a wire buffer on the core's edge: in route-12 five of them
+# stood at y = 183.87 um, the top of the last row, outside every row, inside the
+# CAM fence's x span and on its top edge, so they neither joined the fence (its box
+# is half-open) nor found a site outside it within the legalizer's window of 500
+# sites and 100 rows, and legalization failed (DPL-0036). Every cell that is not
+# locked is first moved inside the core's rows, the nearest such point.
+proc clamp_to_core {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] != "PLACED" || ![[$inst getMaster] isCore]} {
+      continue
+    }
+    set master [$inst getMaster]
+    lassign [$inst getLocation] x y
+    set nx [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
+    set ny [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
+    if {$nx != $x || $ny != $y} {
+      $inst setLocation $nx $ny
+      incr moved
+      puts [format "moved into the core: %s from (%.3f %.3f) um" [$inst getName] \
+        [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+    }
+  }
+  puts "cells moved into the core rows: $moved"
+}
 proc legalize_new_cells {} {
   set block [ord::get_db_block]
   set locked {}
@@ -180,6 +207,7 @@ proc legalize_new_cells {} {
       lappend locked $inst
     }
   }
+  clamp_to_core
   join_fence
   set failed [catch {detailed_placement} message]
   foreach inst $locked {
