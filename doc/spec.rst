@@ -687,7 +687,7 @@ driven by ``BUFx4_ASAP7_75t_L`` and loaded with 10 fF.
 Power
 -----
 
-The grid has M1 follow-pin rails, M5 and M6 straps and a mesh on M8 and M9,
+The grid has M1 and M2 follow-pin rails, M5 and M6 straps and a mesh on M8 and M9,
 with via stacks down to the rails. Over the macro rows there is no M6 strap,
 and the macros' M4 supply stripes are crossed by M5 straps that stack up to
 M8. Those stacks are at most four cuts tall: with full arrays under each
@@ -704,6 +704,38 @@ The limit is a static drop of 2.5% per rail, 17.5 mV at 0.7 V. The planned
 split is 4 mV in the M8 and M9 mesh, 6 mV in the M5 and M6 straps and their
 via stacks, and 7.5 mV along the M1 rails. The macros are the densest load,
 so the mesh and the via stacks are densest over them.
+
+How the pitches and widths were set. They were not computed from the
+budget alone; each one is fixed by a rule of the kit or of routing, and the
+drop was then measured by sign-off's static analysis on the routed database
+and the grid changed where it missed:
+
+- Rails: M1 and M2 at the cells' 18 nm follow-pin width, every row. M2 was
+  added when route-8 measured 3.96% on VDD and 4.26% on VSS east of the last
+  M5 strap, where the M1 rails alone carried the current; two 18 nm rails in
+  parallel give about 28 Ohm/um against 70 Ohm/um for M1 alone (the kit's
+  layer resistances at minimum width).
+- M5 straps: 0.12 um wide, pairs at a 5.4 um pitch (half the mesh pitch), the
+  second width of the M5 width table, the first and last about 9 um
+  in from the side edges, where the link's and the DRAM controller's pins
+  escape at up to 14 a micron; a strap 4 um in put its rail stacks across
+  those escape wires. Over the macros a third of that pitch, 1.8 um, crosses
+  the macros' M4 supply stripes.
+- M6 straps: 0.288 um, the third width of the M6 width table (0.032, 0.16,
+  0.288 um), one pair in the middle of each gap between M8
+  pairs and none over the macro rows, since over a macro body M6 is the only
+  free west-east signal layer. M6 joins the grid only through M5, since it
+  runs parallel to M8.
+- M8 and M9 mesh: 1.6 um straps with 0.8 um spacing at a 10.8 um pitch (40
+  rows), the supply pins on M9. The M5 to M8 stacks are at most four cuts
+  tall, because a full stack under a 1.6 um M8 strap leaves an M6 pad taller
+  than M6.W.2 allows and closes the M6 tracks under it.
+
+Measured on route-10's routed database (sign-off's static analysis, ideal
+supplies on the 17 M9 pin shapes of each net): 2.10% on VDD and 1.76% on VSS,
+both worst at the east edge (x = 184.5 um, y = 40 to 43 um), with 142.6 mW
+in all at TT on the workload run. No split of that drop by layer was
+measured, so the planned split above is a plan and not a measured figure.
 
 Vt mix
 ------
