@@ -226,11 +226,30 @@ proc legalize_new_cells {} {
 # (GRT-0116). Each incremental route may end congested; a later full route then
 # clears it, and the stage fails only if that route overflows.
 set congested_increments {}
+proc full_route {tag} {
+  global out
+  tee -file $out/route_global_full_$tag.rpt "global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $out/route_congestion_$tag.rpt -verbose"
+  set overflow [total_overflow $out/route_global_full_$tag.rpt]
+  puts "global-route overflow after the full route ($tag): $overflow"
+  if {$overflow > 0} {
+    write_db $out/5_1_grt_overflow.odb
+    error "global route after repair left $overflow overflow; see $out/route_congestion_$tag.rpt"
+  }
+}
 proc end_incremental_route {tag} {
   global out congested_increments
   # the incremental route writes no congestion report, only its warning
   set log $out/route_global_$tag.rpt
-  tee -file $log "global_route -end_incremental -allow_congestion -congestion_iterations 30"
+  # In route-12 the incremental route after the repair's legalization stopped on
+  # GRT-0229 (a vertical edge near the core's top edge read a usage of 65,535, an
+  # unsigned count gone below zero) and, in its second try, the setup repair's
+  # increment on GRT-0228 likewise. A stopped increment is replaced by a full route
+  # of every net, which the overflow check below then judges.
+  if {[catch {tee -file $log "global_route -end_incremental -allow_congestion -congestion_iterations 30"} message]} {
+    puts "incremental route $tag stopped: $message; routing every net again"
+    full_route $tag
+    return
+  }
   set file [open $log]
   set text [read $file]
   close $file
