@@ -100,5 +100,44 @@ The stage now moves every cell that is not locked into the core's rows before
 the fence test and legalization (``clamp_to_core`` in the global-route stage);
 the stages before it are unchanged.
 
-Not run: detailed routing of any try, and so the DRC and slew figures that the
-changes were made for.
+Fifth try (ad6027c, then 6bf3b60, 8 threads)
+--------------------------------------------
+
+With the cells moved into the rows first (ad6027c), the repair repeated the
+third try's figures, 6 wire buffers were moved off the core's top edge
+(``wire17607`` to ``wire17611``, ``wire17707``, from y = 183.87 um), 104 new
+cells joined the CAM fence and legalization placed every cell. The
+incremental route after it then stopped::
+
+  [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (77, 169) usage=65535 limit=3400
+
+A usage of 65,535 is an unsigned count gone below zero, not congestion; the
+second try's GRT-0228 in the setup repair read the same figure. The stage now
+routes every net again when an increment stops (6bf3b60). Rerun so: the full
+route after the repair had no overflow (1,205,881 um), hold then read
+-10.8 ps on 66 endpoints (worst on the scan input of
+``u_resp.g_store[21].response[5]``), the second hold pass placed 66 buffers
+(+5.0 ps), and the stage ended at -17.9 ps setup (TNS -24.2 ps) and +5.0 ps
+hold on estimated wires, in 2,069 s. The setup repair had ended at +5.0 ps
+before the full route; no setup repair follows the full route in this
+stage, so the loss stands. Detailed routing was started from this database.
+
+Reduced revision at global route
+--------------------------------
+
+The global-route stage (ad6027c's) on route-10's reduced shift database,
+which had not finished its global route in route-10's session, with the clock
+rule at minimum width and double spacing: after 54 minutes and 30 extra
+rounds the route ended with 101 overflow (M6 71, M4 19) and dropped the
+rule from two clock nets (``runs/route-12/reduced_congestion.txt``). Every
+congested gcell but 8 lies at x = 10 to 20 um, y = 7.6 to 50 um, over the
+metadata macro (x = 11.90 to 20.26 um, y = 10.66 to 44.26 um) and beside its
+west side. The macro blocks M1 to M4, so over it M6 is the only west-east
+layer free, and in the reduced outline the die's bottom edge is at
+y = 7.56 um, 3.1 um below the macro rows, which stayed at y = 10.66 um:
+the rows south of the band, which the base has for west-east wires around
+the macro, are gone. The west end's redesign has to give those wires a way
+past the metadata macro in both outlines.
+
+Not run: detailed routing of tries 1 to 4, and so the DRC and slew figures
+that the changes were made for.

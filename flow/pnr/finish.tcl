@@ -1,7 +1,7 @@
 set start [clock seconds]
 set out $::env(OUT_DIR)
 set platform $::env(PLATFORM_DIR)
-read_db $out/5_2_route.odb
+read_db $out/5_3_eco.odb
 source $::env(FLOW_DIR)/libraries.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

@@ -77,7 +77,7 @@ $(eval $(call stamp,route_detail,$(out)/route_global.sha $(flow)/route_detail.tc
 $(eval $(call stamp,route_extract,$(out)/route_detail.sha $(common) $(flow)/route_extract.tcl $(SDC)))
 $(eval $(call stamp,route_eco,$(out)/route_extract.sha $(common) $(flow)/fence.tcl $(flow)/clock_split.tcl $(flow)/split_pin_nets.tcl $(flow)/route_eco.tcl $(SDC)))
 $(eval $(call stamp,route_eco_detail,$(out)/route_eco.sha $(flow)/route_eco_detail.tcl))
-$(eval $(call stamp,finish,$(out)/route_detail.sha $(common) $(flow)/finish.tcl $(SDC)))
+$(eval $(call stamp,finish,$(out)/route_eco_detail.sha $(common) $(flow)/finish.tcl $(SDC)))
 
 $(out)/2_1_floorplan.odb: $(out)/floorplan.sha
 	$(call run,floorplan)
@@ -112,7 +112,9 @@ $(out)/5_2_route.odb: $(out)/route_detail.sha $(out)/5_1_grt.odb
 $(out)/5_2_route.spef: $(out)/route_extract.sha $(out)/5_2_route.odb
 	$(call run,route_extract)
 
-# The ECO stays out of the chain to the GDS until it routes clean.
+# The ECO is in the chain to the GDS: on route-10's routed database, with its edits
+# and the wires of the nets split on their own pins destroyed, its detailed route
+# ended with no violation in one attempt (runs/eco-2.rst).
 $(out)/5_3_eco_grt.odb: $(out)/route_eco.sha $(out)/5_2_route.spef
 	$(call run,route_eco)
 
@@ -126,7 +128,7 @@ $(out)/5_3_eco.odb: $(out)/route_eco_detail.sha $(out)/5_3_eco_grt.odb
 	done; \
 	echo "the ECO's pins still lack access points after four attempts"; exit 1
 
-$(out)/6_final.odb: $(out)/finish.sha $(out)/5_2_route.odb
+$(out)/6_final.odb: $(out)/finish.sha $(out)/5_3_eco.odb
 	$(call run,finish)
 
 # GDS

@@ -1,0 +1,38 @@
+ECO with its edits on route-10's routed database
+================================================
+
+Run eco-2 takes route-10's routed and extracted database (6e99bc4,
+``5_2_route.odb`` and ``5_2_route.spef``) through the ECO stage of 4eea644
+(``make eco``, 4 threads, beside other runs), the first run of that stage with
+its edits since the wires of the nets split on their own pins are destroyed
+(``runs/eco-1.rst``). Upstream stages were not run again (``make -o`` on their
+databases).
+
+Edits
+-----
+
+From ``route_eco.log`` and ``route_eco.rpt``:
+
+- On the extracted parasitics: setup +3.1 ps, hold -7.6 ps, worst clock slew
+  at a register 94.1 ps at SS.
+- 25 clock nets split, each for a clock pin over 58 ps at SS (worst
+  ``clknet_2_2_0_u_resp.g_store[31].store_clk``, 94.1 ps), the far loads moved
+  to a new buffer ``clkbuf_eco_0`` to ``clkbuf_eco_24``.
+- Slew repair: 11 violations, 11 buffers on 11 nets.
+- Hold repair: 65 endpoints from -19.8 ps (after the clock splits), 65 hold
+  buffers, +3.0 ps on the new wires' estimate; setup stayed at +3.1 ps.
+- Legalization of the 92 new cells with every other cell locked: no failure,
+  248 um of displacement in all, 7.7 um at most; 9 joined the CAM fence.
+- Wires destroyed: the 162 nets whose pins were new or moved, among them the
+  38 nets split on their own pins at the router's window edges. Stage time
+  485 s.
+
+Detailed route
+--------------
+
+One session (``route_eco_detail_1.log``), no pin left without an access
+point, so no second attempt: violations after each iteration 4,591, 568, 338,
+82, 16, 6, 6 and 0 after the eighth, 5,216 s in all (1 h 10 min of routing).
+
+The ECO is therefore in the chain to the GDS from this commit: the finish
+stage reads ``5_3_eco.odb``.
