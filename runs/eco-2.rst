@@ -34,5 +34,11 @@ One session (``route_eco_detail_1.log``), no pin left without an access
 point, so no second attempt: violations after each iteration 4,591, 568, 338,
 82, 16, 6, 6 and 0 after the eighth, 5,216 s in all (1 h 10 min of routing).
 
+``scripts/def_net_diff.py`` on route-10's final DEF and this run's
+(``runs/eco-2/net_diff.txt``): 101 nets more, and 684 nets whose wires
+differ, which takes in the 162 whose wires the stage destroyed; the script was
+given no list of the edited nets, so it counts all 684 as not edited. The
+null ECO of ``runs/eco-1.rst`` changed 131.
+
 The ECO is therefore in the chain to the GDS from this commit: the finish
 stage reads ``5_3_eco.odb``.

@@ -164,6 +164,24 @@ is an estimate too.
      - 0 after 16 rounds after the tree
      - 1 router marker; DRC deck 277 markers of 4 rules, at the first core M5 strap
      - 11,675 um2 cells, 59.80%
+   * - eco-2
+     - route-10's routed and extracted database through the ECO stage with its edits (4eea644); 4 threads
+     - ECO detailed route, then filler, GDS and sign-off (see the record)
+     - +3.1 (extracted, before the edits)
+     - see the record
+     - -7.6 before, +3.0 after the edits (estimated new wires)
+     - not run
+     - 0 router violations after 8 iterations, one session (5,216 s)
+     - 11 slew and 65 hold buffers, 25 clock splits
+   * - route-12 reduced
+     - route-10's reduced shift database; clock rule at minimum width with double spacing, set at global route (ad6027c); 4 threads
+     - global route before repair (stopped on its overflow)
+     - not measured
+     - not measured
+     - not measured
+     - 101 (M6 71, M4 19), over and beside the metadata macro
+     - not run
+     - not measured
    * - eco-1
      - route-10's routed database, no edit; wires of the nets split on their own pins at the router's window edges destroyed (3, then 38); 4 threads
      - detailed route in a session of its own
@@ -258,6 +276,8 @@ out of the top), ``route-10.rst`` (the SLVT tree with split gates, routed
 clean, its whole sign-off run and the ECO's stop on pin access) and
 ``route-11.rst`` (the tree of tree-2 with the register files on the target,
 to global route), ``route-12.rst`` (the clock rule at minimum width and the
-causes of route-10's slew misses, at global route) and ``eco-1.rst`` (why a
-new detailed route of a routed database stops on DRT-1231, and the remedy),
-with excerpts in the folders of the same names.
+causes of route-10's slew misses, at global route and then detailed route,
+and the reduced revision's global route), ``eco-1.rst`` (why a new detailed
+route of a routed database stops on DRT-1231, and the remedy) and
+``eco-2.rst`` (the ECO with its edits on route-10, routed clean, and its
+sign-off run), with excerpts in the folders of the same names.

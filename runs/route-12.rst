@@ -122,6 +122,21 @@ hold on estimated wires, in 2,069 s. The setup repair had ended at +5.0 ps
 before the full route; no setup repair follows the full route in this
 stage, so the loss stands. Detailed routing was started from this database.
 
+Sixth try (second pass repairs setup too, 3 threads)
+----------------------------------------------------
+
+The fifth try's stage with a second pass that also repairs setup when the
+route has lost it, run in a build folder of its own on the same shift
+database. It repeated the fifth try up to the full route, which left setup at
+-19.0 ps (from +5.0 ps at the setup repair; worst at the metadata macro's
+``ren`` input) and hold at -10.8 ps. The second pass resized 8 cells for
+setup (+6.0 ps, 7 endpoints), placed 66 hold buffers (+5.0 ps), and after
+their legalization (74 cells, 451 um in all) and the incremental route the
+stage ended at +6.0 ps setup, TNS 0, and -0.4 ps hold on estimated wires, in
+3,027 s. So the fifth try's -17.9 ps came from the full route, not from the
+hold buffers. The fifth try's detailed route had started already and goes on;
+this database is the input for the next one.
+
 Reduced revision at global route
 --------------------------------
 

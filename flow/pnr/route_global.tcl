@@ -295,12 +295,21 @@ legalize_new_cells
 end_incremental_route repair
 estimate_parasitics -global_routing
 
-# second hold pass
+# second pass
 # Legalizing the first pass's buffers and routing them moved enough to leave hold at
-# -2.4 ps in route-6, after the pass had ended at +5.0 ps.
-if {[sta::worst_slack -min] < 0} {
+# -2.4 ps in route-6, after the pass had ended at +5.0 ps. In route-12's fifth try
+# the full route that replaced a stopped increment left hold at -10.8 ps, and the
+# stage ended at -17.9 ps setup after the setup repair had reached +5.0 ps, so
+# this pass repairs setup as well when the route has lost it.
+puts "before the second pass:"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+if {[sta::worst_slack -min] < 0 || [sta::worst_slack -max] < 0} {
   record_cells
   global_route -start_incremental
+  if {[sta::worst_slack -max] < 0} {
+    repair_timing -setup -setup_margin 5 -repair_tns 100
+  }
   if {[catch {repair_hold 5 5} message]} {
     puts "second hold pass stopped: $message"
   }
