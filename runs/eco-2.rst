@@ -40,5 +40,26 @@ differ, which takes in the 162 whose wires the stage destroyed; the script was
 given no list of the edited nets, so it counts all 684 as not edited. The
 null ECO of ``runs/eco-1.rst`` changed 131.
 
+Clock after the ECO
+-------------------
+
+The project's clock check on the final database, extracted
+(``runs/eco-2/clock_tree.txt``): registers 312.5 to 611.0 ps at SS (mean
+337.7 ps), skew 330.2 ps over all sinks; route-10 before the ECO read 312.8 to
+375.5 ps. Every register over 480 ps belongs to ``u_resp.g_store[52]``,
+``[61]`` or ``[64]``, the gated subtrees where the clock split put
+``clkbuf_eco_17``, ``_19`` and ``_20``. The split hangs a copy of a leaf buffer
+at the centre of the moved loads and feeds it from the leaf buffer's own input
+net. For ``g_store[52]`` that net, ``clknet_0_u_resp.g_store[52].store_clk``,
+gained a load at (76, 77) um, 41 um east and 27 um north of its driver; once
+routed again it read 70.75 fF of wire and 506 to 734 ps of slew at four of its
+five loads at SS (OpenROAD with the sign-off SPEF, ``report_net`` and each pin's
+``slew_max``), and its leaf buffer ``clkbuf_2_1_0_u_resp.g_store[52].store_clk``
+took 319 ps. A hold path into ``g_store[52].response[9]`` from the metadata
+macro read -81.2 ps at SS in the same session. Why the route gave that net
+70.75 fF was not looked into further; the split's wire, not the repair, is what
+moved the subtrees, so the ECO no longer splits clock nets (clock slew is left
+to the tree, where route-11's tree reads 30.2 ps at TT on placement wires).
+
 The ECO is therefore in the chain to the GDS from this commit: the finish
 stage reads ``5_3_eco.odb``.

@@ -7,7 +7,6 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $::env(FLOW_DIR)/parasitics.tcl
 source $::env(FLOW_DIR)/fence.tcl
-source $::env(FLOW_DIR)/clock_split.tcl
 set block [ord::get_db_block]
 
 # extracted timing of the routed database
@@ -24,15 +23,17 @@ puts $file [format "routed, extracted: setup %.1f ps, hold %.1f ps" $setup $hold
 close $file
 
 # Hold keeps 3 ps against the difference between this extraction and sign-off's.
-# Setup is repaired only where it is negative. Clock nets are split where their
-# sinks see more than 58 ps at SS; the specification's clock slew limit of 60 ps
-# holds at TT, where the same nets are 5 to 20% faster.
+# Setup is repaired only where it is negative. Clock nets are not split here: in
+# eco-2 the 25 splits for sinks over 58 ps at SS each hung a copy of a leaf buffer
+# up to 40 um away on its parent net, whose wires were then routed again, and three
+# whole gated subtrees came out 150 to 270 ps late at SS (one parent net read 70.8 fF
+# of wire and 734 ps of slew at a load once routed). Clock slew is the tree's work.
 set clock_slew 0.0
 foreach pin [all_registers -clock_pins] {
   set clock_slew [expr {max($clock_slew, [get_property $pin slew_max])}]
 }
 puts [format "worst clock slew at a register: %.1f ps" $clock_slew]
-if {$setup >= 0 && $hold >= 3 && $clock_slew <= 58.0} {
+if {$setup >= 0 && $hold >= 3} {
   puts "no ECO needed"
   write_db $out/5_3_eco_grt.odb
   puts "route eco: [expr {[clock seconds] - $start}] s"
@@ -63,8 +64,6 @@ set_global_routing_layer_adjustment M2-M3 0.20
 set_global_routing_layer_adjustment M4-M7 0.10
 global_route -start_incremental
 
-set split [split_slow_clock_nets 58.0 clkbuf_eco]
-puts "clock nets split: $split"
 repair_design
 
 # Only sizing and new buffers are allowed, so that every changed net has a new or
@@ -117,7 +116,7 @@ foreach inst [$block getInsts] {
     incr rerouted
   }
 }
-# and every net whose pins changed, such as a split clock net
+# and every net whose pins changed
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] == "NULL"} {
     continue
@@ -147,7 +146,7 @@ puts "wires split on their own pins at window edges: $edge_nets"
 puts "ECO: $changed cells new or resized, wires of $rerouted nets destroyed"
 set file [open $report a]
 puts $file [format "after repair, new wires estimated: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
-puts $file "clock nets split: $split; cells new or resized: $changed; nets to route again: $rerouted"
+puts $file "cells new or resized: $changed; nets to route again: $rerouted"
 close $file
 
 global_route -end_incremental -congestion_report_file $out/route_eco_congestion.rpt

@@ -78,7 +78,7 @@ The test command is `.ci/run`. It runs `make model-test`, then synthesis through
 | `make groute` | global route of the placed database, congestion and band use |
 | `make cts` | clock tree, func repair and shift-mode hold (`4_1_cts`, `4_2_repair`, `4_3_shift`) |
 | `make route` | global route with repair, then detailed route (`5_1_grt`, `5_2_route`) |
-| `make eco` | extraction of the routed database (`5_2_route.spef`), then the ECO on it: repair and incremental global route (`5_3_eco_grt`), and detailed route in sessions of their own (`5_3_eco`); the database passes through unchanged when setup is met, hold has 3 ps and no clock sink is over 58 ps at SS |
+| `make eco` | extraction of the routed database (`5_2_route.spef`), then the ECO on it: repair and incremental global route (`5_3_eco_grt`), and detailed route in sessions of their own (`5_3_eco`); the database passes through unchanged when setup is met and hold has 3 ps; clock nets are not split there (`runs/eco-2.rst`) |
 | `make final gds` | filler, the final database, DEF, netlist and SPEF, and the GDS |
 | `make routed-image` | a picture of the routed GDS (`layout_routed.png`) |
 | `make views` | GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, each mode's SDC and the pin order under `build/views/` |
