@@ -63,3 +63,44 @@ to the tree, where route-11's tree reads 30.2 ps at TT on placement wires).
 
 The ECO is therefore in the chain to the GDS from this commit: the finish
 stage reads ``5_3_eco.odb``.
+
+Sign-off
+--------
+
+Filler, the GDS and the whole sign-off run of both modes followed
+(``signoff run signoff/trk.toml -D variant=base -j 4 --record``, printout in
+``runs/eco-2/signoff.txt``, recorded figures in ``runs/eco-2/signoff.csv``;
+``runs/signoff.csv`` keeps route-10's). SIGNOFF FAIL with 23 checks passed:
+
+=========================  ==============================  ==============================
+item                       route-10                        eco-2
+=========================  ==============================  ==============================
+setup, every corner        met, +3.1 ps at SS              met, +4.0 ps at SS
+hold                       -2.1 ps at FF, 2 endpoints      -245 ps at FF (198 endpoints),
+                                                           -242 ps at SS (97), TT (143)
+slew over 0.32 ns          35 at SS, 17 at TT, 31 at FF    16 at SS, 15 at TT, 14 at FF
+clock slew at TT           61 pins, worst 89.7 ps          25 pins, worst 183.8 ps
+IR drop                    passed                          passed
+routing check              one M3 corner spacing           passed (the pending row is
+                                                           now the only failing item)
+DRC                        M6.W.3, 8 shapes                M6.W.3, the same 8 shapes
+=========================  ==============================  ==============================
+
+The worst hold path ends on the scan input of
+``u_resp.g_store[52].response[33]``, in one of the three late subtrees, and
+the two worst slew pins are the inputs of ``clkbuf_2_1_0_u_resp.g_store[52].store_clk``
+(0.7335 ns) and ``clkbuf_eco_17`` (0.588 ns) on the split parent net. ``scripts/slew_nets.tcl`` with sign-off's SS SPEF
+(``runs/eco-2/slew_nets_SS.txt``; the script first stopped on a net name with
+brackets and now takes the database net from the timer's) puts the 16 SS pins
+on 7 nets: five are parent nets of split clock subtrees
+(``u_resp.g_store[52]``, ``[64]``, ``[61]``, ``[39]`` and ``[71]``), with
+41 to 71 fF and 6.1 to 10.7 kOhm of wire over spans of 56 to 91 um, and two
+are one-load signal nets of 96 and 136 um behind BUFx2 drivers (358.9 and
+320.4 ps), of the kind that route-10's misses were. The
+latency check passes on this run's bench figures (5 and 4 cycles); the
+project's scan flush, reset simulation, Vt mix (10.6% SLVT) and utilization
+(59.69%, at most 60%) checks pass on the final database, and the clock check
+fails as above. The M3 corner spacing's pending row is removed, since the
+ECO is now in the chain. M6.W.3 is unchanged, as the ECO keeps route-10's
+clock rule on the trunks it did not touch.
+

@@ -82,7 +82,9 @@ set parasitics [spef_resistance $::env(SPEF) [dict keys $nets]]
 puts $out "corner $::env(CORNER): [dict size $pins] pins over the limit on [dict size $nets] nets"
 puts $out [format "%-28s %-40s %6s %8s %9s %9s %9s %s" net driver loads span_um cap_fF res_ohm drv_slew_ps "worst pin and slew (ps)"]
 foreach net [dict keys $nets] {
-  set db_net [$block findNet $net]
+  # a name with brackets is escaped in the database and not in the timer, so the
+  # database net is taken from the timer's net of the first listed pin
+  set db_net [sta::sta_to_db_net [get_nets -of_objects [get_pins [lindex [dict get $nets $net] 0]]]]
   set driver ""
   set loads 0
   foreach iterm [$db_net getITerms] {

@@ -1,0 +1,24 @@
+# runs/signoff.csv as written by signoff run --record on eco-2 (route-10 with the ECO of 4eea644); runs/signoff.csv keeps the figures of route-10
+name,figure,value
+trk-base,bench_accept_permille,1000
+trk-base,bench_bisnp_latency_max,4
+trk-base,bench_cycles,9267
+trk-base,bench_dir_cmp_latency_max,2
+trk-base,bench_drs_latency_max,4
+trk-base,bench_drs_permille,997
+trk-base,bench_invalidate_latency_max,5
+trk-base,bench_mc_latency_max,5
+trk-base,bench_ndr_latency_max,3
+trk-base,cell_area_um2,11652.3
+trk-base,core_area_um2,33589.9
+trk-base,die_area_um2,34386.3
+trk-base,excepted_endpoints,424
+trk-base,exceptions,14
+trk-base,hold_slack_ns,-0.245182
+trk-base,max_delays_ns,1.25
+trk-base,period_ns,1.25
+trk-base,power_mw,142.598
+trk-base,setup_slack_ns,0.004002
+trk-base,synth_cells,58084
+trk-base,timed_endpoints,64176
+trk-base,wire_length_um,1.05691e+06

@@ -6,7 +6,13 @@
 
 The picture shows the routed base revision of run route-10: the two staggered rows of data macros above the south strip, the metadata macro at the west end of the band and the notch in the north-east. The placed floorplan of run place-3 is in `runs/place-3/layout_base.png`.
 
-**The design is not signed off.** Run route-10 (6e99bc4) took the base revision from synthesis through detailed routing, with no router violation, to filler and the GDS, and the whole sign-off run of that GDS in both modes ended SIGNOFF FAIL with 22 checks passed (`runs/route-10/signoff.txt`, figures in `runs/signoff.csv`, record `runs/route-10.rst`). Setup is met at every corner (+3.1 ps), hold at TT and SS, the RTL check passes, the static drop is 2.10% on VDD and 1.76% on VSS with M2 rails over the M1 rails, and route-8's DRC rule V1.S.3 no longer fails. It misses hold at FF by 2.1 ps on two endpoints, slew on 35 pins at SS, clock slew at TT on 61 pins, one M3 corner spacing in the routing check and DRC rule M6.W.3 (8 markers in the sampled windows). Every miss is listed in `signoff/pending`, and the causes of two of them are now found and changed in the flow, not yet routed: the clock rule's 64 nm M6 and M7 wires made every trunk line end an edge that M6.W.3 flags, so trunks keep the minimum width with double spacing, set at global route (d4bb30f); and the slew misses lay on ten one-load nets of 113 to 144 um and one 90-load net (`scripts/slew_nets.tcl`, `runs/route-12.rst`), so the repair at global route aims 30% under the limit instead of 15%. Run route-12 tried that stage on route-11's tree three times: a cut of every wire at 80 um failed legalization, a 32-load limit with the 30% margin left setup at -210.2 ps and stopped in the setup repair, and the 30% margin alone (2fcb4c4) ended its repair at +5.0 ps setup and +5.4 ps hold on estimated wires but could not legalize 5 of its wire buffers among the locked cells, so no try has reached detailed routing; the stage now keeps its database on that failure for the lookup that was not made. The ECO's long detailed routes are explained: a new detailed route over a routed database stops on any pin whose own net's wire is split at a window edge of the router's first three iterations, and with those 38 nets' wires destroyed a null ECO on route-10 routed to 0 violations in 3,772 s (`runs/eco-1.rst`); the ECO stage now does the same, and has not yet run with it. Run route-11 (ea868b3) puts one buffer under each clock gate and clocks the register files with the registers; its tree passes the project's clock check on placement wires (mean 269.6 ps, skew 30.0 ps over all sinks) and its global route has no overflow, but its detailed route, started twice, ended neither time (stopped by the end of a session in iteration 6, and halfway through iteration 2 to free its cores), so it has no routed figure (`runs/route-11.rst`). The reduced revision, made by the ECO scripts in `eco/` with the base's chain order, still did not finish its global route after the tree: the router went through four sets of 30 rounds in an hour and began to drop the clock rule, and it was stopped without a figure. The RTL is frozen at commit 88f8cf5.
+**The design is not signed off.** The best whole sign-off run of the base revision is still route-10's (6e99bc4): SIGNOFF FAIL with 22 checks passed, missing hold at FF by 2.1 ps on two endpoints, slew on 35 pins at SS, clock slew at TT on 61 pins, one M3 corner spacing and DRC rule M6.W.3 (`runs/route-10/signoff.txt`, figures in `runs/signoff.csv`, record `runs/route-10.rst`). Every miss is in `signoff/pending`. Since then:
+
+- **ECO in the chain.** Route-10's routed database went through the ECO stage with its edits (run eco-2): 11 slew and 65 hold buffers and 25 clock-net splits, then a detailed route in one session to 0 violations in 5,216 s, once the wires of the nets split on their own pins at the router's window edges were destroyed (`runs/eco-1.rst`, `runs/eco-2.rst`). The finish stage now reads the ECO's database. Its whole sign-off run ended SIGNOFF FAIL with 23 checks passed (`runs/eco-2/signoff.txt`): setup met at every corner (+4.0 ps at SS), the M3 corner spacing gone, IR drop and the RTL check passing, but hold at -245 ps on up to 198 endpoints, 14 to 16 slew pins and 25 clock pins at TT, all traced to the clock splits: each hung a copy of a leaf buffer far out on its parent net, and three gated subtrees of the response store came out 150 to 270 ps late (the project's clock check: 312.5 to 611.0 ps at SS). The ECO no longer splits clock nets (e0d6d80); it has not run since.
+- **Clock rule and slew margin (run route-12).** The clock trunks keep the minimum width with double spacing (d4bb30f), since route-10's 64 nm M6 trunks broke M6.W.3 at every line end, and the repair at global route aims 30% under the slew limit. On route-11's tree the global-route stage now moves new cells off the core's edge before legalization (ad6027c), routes every net again when an incremental route stops on a usage count gone below zero (6bf3b60), and repairs setup again after that full route (4881b90): it ends at +6.0 ps setup and -0.4 ps hold on estimated wires with no overflow (`runs/route-12.rst`). The detailed route of the fifth try (-17.9 ps setup at global route) is the first with the new clock rule.
+- **Reduced revision.** Its global route after the tree, with the new clock rule, ended with 101 overflow (M6 71, M4 19), all but 8 gcells over and beside the metadata macro at the west end of the band: in the reduced outline the rows south of the band are gone, and over the macro only M6 runs west-east (`runs/route-12.rst`). The west end is still to be redesigned for both revisions.
+
+The RTL is frozen at commit 88f8cf5.
 
 ## Targets and results
 
@@ -51,13 +57,13 @@ Figures are from the commit that last changed this file and the runs named; run 
 
 ## Open
 
-- The ECO stage (`make eco`): slow clock nets split, slew, setup and hold repair on the extracted parasitics, legalization of the new and resized cells only and an incremental global route in one session, then the detailed route in sessions of its own, which list the nets of any pin that loses its access points (DRT-1231) and start again. On route-10 its repair split 25 clock nets and added 11 slew and 65 hold buffers (hold -7.6 to +3.0 ps in OpenROAD's estimate), and its detailed route stopped on DRT-1231 at a pin that the ECO had not touched, and so did null ECOs with no edit (`scripts/eco_null.tcl`). The cause (`runs/eco-1.rst`): on a database that has wires, the router's first three iterations keep routed nets and work in windows of seven gcells, and a net whose wire is split at a window edge on the net's own pin pulls the pin into a window that holds none of its access points. With the wires of the 38 such nets destroyed (`flow/pnr/split_pin_nets.tcl`), a null ECO on route-10's routed database routed to 0 violations after six iterations in 3,772 s at 4 threads and changed 131 nets (`scripts/eco_null_route.tcl`, `scripts/def_net_diff.py`). The ECO stage now destroys those wires after its edits (9bfa3ef); it has not run since, so it stays out of the chain to the GDS until it routes clean. Its earlier attempts were stopped at 1,086 and 4,035 violations inside their first two iterations, where the null route also still stood at 822 and 100.
+- The ECO stage (`make eco`), now in the chain to the GDS: slew, setup and hold repair on the extracted parasitics, legalization of the new and resized cells only, the wires of every net whose pins changed and of every net split on its own pin at the router's window edges destroyed (`flow/pnr/split_pin_nets.tcl`, cause in `runs/eco-1.rst`), and the detailed route in sessions of their own, which list the nets of any pin that loses its access points (DRT-1231) and start again. On route-10 (run eco-2) it routed clean in one session, and sign-off found setup met, the M3 corner spacing gone and hold broken by its 25 clock-net splits (`runs/eco-2.rst`); the splits are removed, and the stage has not run without them.
 - The west end of the band, beside the metadata macro, was the last place to route clean (128 of 135 violations after the tenth iteration at x = 4 to 8 um, y = 30 to 40 um). At placement its cells cover half of that area, but the hold buffers of the link's input paths (413 BUFx2 in one 10 by 10 um square) bring it to 81%. A placement that capped the density there at 50% by a partial blockage failed legalization (768 cells) and was not analysed further. The router's one remaining violation is an M2 clock wire too close to the notch's obstruction.
 - Setup lost 59 ps between global route and extraction in route-7, mostly in the data path's wire delay. Route-8 and route-10 repaired at global route on wires 1.16 times heavier, the ratio that route-7's extraction measured; route-10 kept setup at every corner after extraction. Hold lost 23 ps on the same step in route-8 and 13 ps in route-10 (+5.1 to -7.6 ps in OpenROAD, -2.1 ps in sign-off), on a scan input fed from an input port.
 - The plan puts clock wires on M5 to M7 with double width and spacing. The flow keeps the rule on the trunks above the clock gates only (102 nets on route-11's tree) and lets clock nets use M4 to M7, for the reasons in the specification (section Clock tree). Since d4bb30f the rule keeps the minimum width on every layer, because double width on M6 broke the deck's M6.W.3 at every line end in route-10 and the technology LEF allows no width between one and five times the minimum on M6 and M7; global route of route-12 had no overflow with it, and no detailed route has run with it yet.
 - Clock tree trials on route-9's placement (`runs/tree-1.rst`, `runs/tree-2.rst`): SLVT tree buffers with ICGx2 gates moved every arrival about 45 ps earlier and went into route-10. One BUFx16f under each gate, gates also copied beyond 50 um of span, the builder clocking the gates from a tree of its own and one level out of the top took the registers' mean from 344.6 to 269.5 ps on placement wires, for about 450 more hold cells; it is in route-11. The hold buffers on input ports come from the 5% derates on the two clock paths of each input, its reference register's and its port register's, which share no credit; with the HB delay cells allowed they fell from 4,107 in route-9 to 1,185 in route-10 and 1,107 in route-11.
 - Route-10's tree misses the project's clock check on placement wires (mean 328.0 ps at SS, skew 63.4 ps over all sinks, with the register files 36 ps early). Route-11's tree passes it on placement wires (mean 269.6 ps, skew 30.0 ps at SS and 30.1 ps at FF), with the register files now aimed at the registers' target as the plan has them; it has not been measured on a routed database. Port-register skew against the 30 ps that the port budgets allow has not been measured since the RwD gate was split.
-- The reduced revision: at the placer's target density of 0.60 it missed setup by 317.1 ps at placement, and at 0.68 it places. With route-10's flow and the base's chain order it placed at +35.4 ps, its tree and repair ended at +13.7 ps and +10.0 ps with 2,849 hold cells and its shift-mode repair at +10.9 ps (the base's chain order leaves 7,843 hops between its leaves, and the scan-input pass added 1,062 buffers), but its global route after the tree went through four sets of 30 rounds in an hour, dropping the clock rule from three nets (``GRT-0273``), and was stopped without a figure. Route-7's reduced route overflowed by 4,804 within 20 um of the west edge and below y = 60 um. The floorplan of the west end of the band needs more room in both revisions.
+- The reduced revision: at the placer's target density of 0.60 it missed setup by 317.1 ps at placement, and at 0.68 it places. With route-10's flow and the base's chain order it placed at +35.4 ps, its tree and repair ended at +13.7 ps and +10.0 ps with 2,849 hold cells and its shift-mode repair at +10.9 ps (the base's chain order leaves 7,843 hops between its leaves, and the scan-input pass added 1,062 buffers), but its global route after the tree went through four sets of 30 rounds in an hour, dropping the clock rule from three nets (``GRT-0273``), and was stopped without a figure; run again in route-12 with the clock rule at minimum width, it ended after 54 minutes with 101 overflow, all but 8 gcells over and beside the metadata macro (`runs/route-12.rst`). Route-7's reduced route overflowed by 4,804 within 20 um of the west edge and below y = 60 um. The floorplan of the west end of the band needs more room in both revisions.
 - Mutant survivors: two. Number 8 inverts a clock gate's test enable on one data lane of the DRS port, which changes `s2m_drs_data` only while `s2m_drs_valid` is low, and the interface specification gives no rule for the data while valid is low. Number 14 inverts bit 0 of the `SLOT_FREE` written by the `default` arm of snoop slot 5's state in `rtl/trk_snoop.sv`. It is equivalent: that arm is taken only for codes 6 and 7, the reset writes `SLOT_FREE` at every reset edge ahead of the case, and every arm writes one of the six codes, so the state never holds 6 or 7 after a reset. The mutant check's proof does not finish on the whole design, so it stays listed. Number 100, which took the reset out of slot 6's write from `SLOT_WAIT_CHANNEL` to `SLOT_WAIT_ENTRY`, is caught by `test=reset_core`, which now resets the core for a single edge in `test_mode` as a write that every snoop slot waits for is allocated.
 - The interface specification leaves some bounds unstated (priority between NDR sources, how often an entry can be passed by other lines, BISnp delay under load, allocation to `mc_req_valid` for a released Req); the bench applies its own stated assumptions there.
 - A floorplan choice is to be kept only when its gain exceeds the spread of three perturbed runs (*Revisiting Inherent Noise Floors for Interconnect Prediction*, sections 3 and 5). A second measure on route-9's flow (control, rename, a dealt-out permutation of the gates' names, and a 1.7 um shift of the metadata macro) moved wirelength and HPWL by under 1%, band use by under 3 points, and setup slack at placement by up to 69 ps. Earlier, two perturbed runs and a control finished at placement (`runs/noise.rst`); the netlist shuffle reached the database unchanged, since OpenROAD orders instances by name, and the rename run was stopped unfinished, so the spread rests on fewer perturbations than the rule asks and on placement only. A repeat on identical input moved 78 instances in legalization, so runs are not exactly repeatable even at one thread count.
