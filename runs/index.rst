@@ -192,12 +192,12 @@ is an estimate too.
      - 38 nets: 0 router violations after 6 iterations (3,772 s); 3 nets: DRT-1231 in iteration 1
      - not measured
    * - route-12 base
-     - route-11's shift-stage database; clock rule at minimum width with double spacing on M5 to M7, set at global route; slew repair changed three times (80 um wire cut; 30% margin with a 32-load limit; 30% margin alone); 3 to 8 threads
-     - global route with repair (see the record for each try)
-     - -49.6 before repair in the first try; the rest in the record
-     - see the record
-     - see the record
-     - 0 before repair in each try
+     - route-11's shift-stage database; clock rule at minimum width with double spacing on M5 to M7, set at global route; slew repair changed three times (80 um wire cut; 30% margin with a 32-load limit; 30% margin alone); new cells moved into the rows, a full route for a stopped increment, setup repaired after it (tries 5 and 6); 3 to 8 threads
+     - global route with repair in six tries; detailed route from the fifth (see the record)
+     - -17.9 (fifth try), +6.0 (sixth), global route after repair, estimated wires
+     - -24.2 (fifth), 0 (sixth)
+     - +5.0 (fifth), -0.4 (sixth)
+     - 0 before and after repair in tries 5 and 6
      - not run
      - not measured
    * - route-11 base

@@ -137,6 +137,20 @@ stage ended at +6.0 ps setup, TNS 0, and -0.4 ps hold on estimated wires, in
 hold buffers. The fifth try's detailed route had started already and goes on;
 this database is the input for the next one.
 
+Detailed route of the fifth try
+-------------------------------
+
+The detailed route (``route_detail.tcl``, unchanged since 51115d7) of the
+fifth try's database, at 8 threads beside other runs, ended with no violation
+after 15 iterations (59,120, 20,084, 17,784, 2,672, 1,202 ... 4, 4, 0) in
+2 h 38 min, 1,049,513 um of wire and 1,121,047 vias
+(``runs/route-12/route_detail.txt``); route-11's detailed route on the old
+64 nm rule had read 58,787 and 18,847 after its first two iterations. The
+finish stage (filler, 262,336 cells, and its own extraction) read setup
+-17.8 ps (TNS -41.9 ps) and hold -0.9 ps, so the -17.9 ps left at global route
+stands after routing; the ECO stage, which repairs a negative setup, was not
+run on it. The routed picture is ``runs/route-12/layout_routed.png``.
+
 Reduced revision at global route
 --------------------------------
 
@@ -154,5 +168,5 @@ the rows south of the band, which the base has for west-east wires around
 the macro, are gone. The west end's redesign has to give those wires a way
 past the metadata macro in both outlines.
 
-Not run: detailed routing of tries 1 to 4, and so the DRC and slew figures
-that the changes were made for.
+Not run: detailed routing of tries 1 to 4 and 6, the ECO on the routed fifth
+try, and its whole sign-off run.

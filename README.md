@@ -2,14 +2,14 @@
 
 `trk` is the CXL.mem request tracker of a Type 3 memory-expander controller, one of two, each serving one x8 port of a bifurcated x16 link. It takes M2S Req and RwD messages from the link layer, keeps up to 64 lines in flight behind a 72-row address CAM in flops, issues reads and writes to the DRAM controller, and returns DRS and NDR responses against link credits. It also turns back-invalidate requests from the coherence directory into S2M BISnp messages and retires them on BIRsp. The block is one flat level in ASAP7 at 800 MHz, with 18 register-file macros, in a rectangular outline whose north-east corner is notched out for the directory. A second revision cedes a strip along the south edge to a grown neighbour.
 
-![routed base revision, route-10](runs/route-10/layout_routed.png)
+![routed base revision, route-12](runs/route-12/layout_routed.png)
 
-The picture shows the routed base revision of run route-10: the two staggered rows of data macros above the south strip, the metadata macro at the west end of the band and the notch in the north-east. The placed floorplan of run place-3 is in `runs/place-3/layout_base.png`.
+The picture shows the routed base revision of run route-12 (detailed route with no violation, before the ECO; route-10's is `runs/route-10/layout_routed.png`): the two staggered rows of data macros above the south strip, the metadata macro at the west end of the band and the notch in the north-east. The placed floorplan of run place-3 is in `runs/place-3/layout_base.png`.
 
 **The design is not signed off.** The best whole sign-off run of the base revision is still route-10's (6e99bc4): SIGNOFF FAIL with 22 checks passed, missing hold at FF by 2.1 ps on two endpoints, slew on 35 pins at SS, clock slew at TT on 61 pins, one M3 corner spacing and DRC rule M6.W.3 (`runs/route-10/signoff.txt`, figures in `runs/signoff.csv`, record `runs/route-10.rst`). Every miss is in `signoff/pending`. Since then:
 
 - **ECO in the chain.** Route-10's routed database went through the ECO stage with its edits (run eco-2): 11 slew and 65 hold buffers and 25 clock-net splits, then a detailed route in one session to 0 violations in 5,216 s, once the wires of the nets split on their own pins at the router's window edges were destroyed (`runs/eco-1.rst`, `runs/eco-2.rst`). The finish stage now reads the ECO's database. Its whole sign-off run ended SIGNOFF FAIL with 23 checks passed (`runs/eco-2/signoff.txt`): setup met at every corner (+4.0 ps at SS), the M3 corner spacing gone, IR drop and the RTL check passing, but hold at -245 ps on up to 198 endpoints, 14 to 16 slew pins and 25 clock pins at TT, all traced to the clock splits: each hung a copy of a leaf buffer far out on its parent net, and three gated subtrees of the response store came out 150 to 270 ps late (the project's clock check: 312.5 to 611.0 ps at SS). The ECO no longer splits clock nets (e0d6d80); it has not run since.
-- **Clock rule and slew margin (run route-12).** The clock trunks keep the minimum width with double spacing (d4bb30f), since route-10's 64 nm M6 trunks broke M6.W.3 at every line end, and the repair at global route aims 30% under the slew limit. On route-11's tree the global-route stage now moves new cells off the core's edge before legalization (ad6027c), routes every net again when an incremental route stops on a usage count gone below zero (6bf3b60), and repairs setup again after that full route (4881b90): it ends at +6.0 ps setup and -0.4 ps hold on estimated wires with no overflow (`runs/route-12.rst`). The detailed route of the fifth try (-17.9 ps setup at global route) is the first with the new clock rule.
+- **Clock rule and slew margin (run route-12).** The clock trunks keep the minimum width with double spacing (d4bb30f), since route-10's 64 nm M6 trunks broke M6.W.3 at every line end, and the repair at global route aims 30% under the slew limit. On route-11's tree the global-route stage now moves new cells off the core's edge before legalization (ad6027c), routes every net again when an incremental route stops on a usage count gone below zero (6bf3b60), and repairs setup again after that full route (4881b90): it ends at +6.0 ps setup and -0.4 ps hold on estimated wires with no overflow (`runs/route-12.rst`). The fifth try's database (-17.9 ps setup at global route) was detailed-routed to 0 violations in 15 iterations (2 h 38 min at 8 threads), the first route with the new clock rule; the finish stage's own extraction read -17.8 ps setup and -0.9 ps hold, and neither the ECO nor the whole sign-off run has been run on it.
 - **Reduced revision.** Its global route after the tree, with the new clock rule, ended with 101 overflow (M6 71, M4 19), all but 8 gcells over and beside the metadata macro at the west end of the band: in the reduced outline the rows south of the band are gone, and over the macro only M6 runs west-east (`runs/route-12.rst`). The west end is still to be redesigned for both revisions.
 
 The RTL is frozen at commit 88f8cf5.
