@@ -151,6 +151,33 @@ finish stage (filler, 262,336 cells, and its own extraction) read setup
 stands after routing; the ECO stage, which repairs a negative setup, was not
 run on it. The routed picture is ``runs/route-12/layout_routed.png``.
 
+Sign-off checks on the fifth try, before the ECO
+------------------------------------------------
+
+Two ``signoff run --only`` runs on the final database, each with its own
+output folder (``runs/route-12/signoff_layout.txt``,
+``runs/route-12/signoff_timing.txt``):
+
+- drc: M6.W.3 no longer fails in the deck's 73 sampled windows (the same draw
+  as route-10's, which held 8 markers); the item that fails is the pending
+  row itself, which sign-off asks to remove. No other judged rule fails.
+- routing: passes; the only failing item is route-10's M3 corner-spacing row,
+  for which nothing fails.
+- slack: setup -17.8 ps at SS on 3 endpoints (worst
+  ``u_media.issue_pending[10]`` to ``u_media.stage_address[42]``), met at TT
+  and FF; hold -0.9 ps at FF on 2 endpoints (``u_table.meta_word[19]`` to the
+  metadata macro's ``wdata_in[19]``), met at TT and SS.
+- electrical: slew over 0.32 ns on 7 pins at SS (worst 0.3635 ns), none at
+  TT or FF (route-10: 35, 17 and 31).
+- clocks: not ended by the time of this record.
+
+The project's clock check on the same database with the finish stage's SPEF
+(``runs/route-12/clock_tree.txt``): registers 251.5 to 294.5 ps at SS (mean
+267.4 ps), skew 43.0 ps over all sinks, 3 ps over the limit; at FF 158.7 to
+195.3 ps, skew 36.6 ps, within it; the register files sit on the registers'
+mean (267.5 ps). Route-10 read 312.8 to 375.5 ps and 94.5 ps. This is the
+first routed database on which the insertion limit holds.
+
 Reduced revision at global route
 --------------------------------
 

@@ -6,10 +6,10 @@
 
 The picture shows the routed base revision of run route-12 (detailed route with no violation, before the ECO; route-10's is `runs/route-10/layout_routed.png`): the two staggered rows of data macros above the south strip, the metadata macro at the west end of the band and the notch in the north-east. The placed floorplan of run place-3 is in `runs/place-3/layout_base.png`.
 
-**The design is not signed off.** The best whole sign-off run of the base revision is still route-10's (6e99bc4): SIGNOFF FAIL with 22 checks passed, missing hold at FF by 2.1 ps on two endpoints, slew on 35 pins at SS, clock slew at TT on 61 pins, one M3 corner spacing and DRC rule M6.W.3 (`runs/route-10/signoff.txt`, figures in `runs/signoff.csv`, record `runs/route-10.rst`). Every miss is in `signoff/pending`. Since then:
+**The design is not signed off.** The best whole sign-off run of the base revision is still route-10's (6e99bc4): SIGNOFF FAIL with 22 checks passed, missing hold at FF by 2.1 ps on two endpoints, slew on 35 pins at SS, clock slew at TT on 61 pins, one M3 corner spacing and DRC rule M6.W.3 (`runs/route-10/signoff.txt`, figures in `runs/signoff.csv`, record `runs/route-10.rst`). Its misses are in `signoff/pending`, except the M3 corner spacing and M6.W.3, whose rows are removed because later runs fixed them (below). Since then:
 
 - **ECO in the chain.** Route-10's routed database went through the ECO stage with its edits (run eco-2): 11 slew and 65 hold buffers and 25 clock-net splits, then a detailed route in one session to 0 violations in 5,216 s, once the wires of the nets split on their own pins at the router's window edges were destroyed (`runs/eco-1.rst`, `runs/eco-2.rst`). The finish stage now reads the ECO's database. Its whole sign-off run ended SIGNOFF FAIL with 23 checks passed (`runs/eco-2/signoff.txt`): setup met at every corner (+4.0 ps at SS), the M3 corner spacing gone, IR drop and the RTL check passing, but hold at -245 ps on up to 198 endpoints, 14 to 16 slew pins and 25 clock pins at TT, all traced to the clock splits: each hung a copy of a leaf buffer far out on its parent net, and three gated subtrees of the response store came out 150 to 270 ps late (the project's clock check: 312.5 to 611.0 ps at SS). The ECO no longer splits clock nets (e0d6d80); it has not run since.
-- **Clock rule and slew margin (run route-12).** The clock trunks keep the minimum width with double spacing (d4bb30f), since route-10's 64 nm M6 trunks broke M6.W.3 at every line end, and the repair at global route aims 30% under the slew limit. On route-11's tree the global-route stage now moves new cells off the core's edge before legalization (ad6027c), routes every net again when an incremental route stops on a usage count gone below zero (6bf3b60), and repairs setup again after that full route (4881b90): it ends at +6.0 ps setup and -0.4 ps hold on estimated wires with no overflow (`runs/route-12.rst`). The fifth try's database (-17.9 ps setup at global route) was detailed-routed to 0 violations in 15 iterations (2 h 38 min at 8 threads), the first route with the new clock rule; the finish stage's own extraction read -17.8 ps setup and -0.9 ps hold, and neither the ECO nor the whole sign-off run has been run on it.
+- **Clock rule and slew margin (run route-12).** The clock trunks keep the minimum width with double spacing (d4bb30f), since route-10's 64 nm M6 trunks broke M6.W.3 at every line end, and the repair at global route aims 30% under the slew limit. On route-11's tree the global-route stage now moves new cells off the core's edge before legalization (ad6027c), routes every net again when an incremental route stops on a usage count gone below zero (6bf3b60), and repairs setup again after that full route (4881b90): it ends at +6.0 ps setup and -0.4 ps hold on estimated wires with no overflow (`runs/route-12.rst`). The fifth try's database (-17.9 ps setup at global route) was detailed-routed to 0 violations in 15 iterations (2 h 38 min at 8 threads), the first route with the new clock rule; the finish stage's own extraction read -17.8 ps setup and -0.9 ps hold. Sign-off's drc and routing checks on it (`--only`) find M6.W.3 gone in the same sampled windows and nothing else failing, its timing checks read setup -17.8 ps at SS on 3 endpoints, hold -0.9 ps at FF on 2, and slew on 7 pins at SS and none at TT or FF (`runs/route-12/signoff_*.txt`), and the project's clock check puts the registers at 251.5 to 294.5 ps at SS with a skew of 43.0 ps (3 ps over; 36.6 ps at FF), the first routed tree within the insertion limit. Neither the ECO nor the whole sign-off run has been run on it; the pending rows of M6.W.3 and the M3 corner spacing are removed, since nothing fails under them on route-12 and eco-2.
 - **Reduced revision.** Its global route after the tree, with the new clock rule, ended with 101 overflow (M6 71, M4 19), all but 8 gcells over and beside the metadata macro at the west end of the band: in the reduced outline the rows south of the band are gone, and over the macro only M6 runs west-east (`runs/route-12.rst`). The west end is still to be redesigned for both revisions.
 
 The RTL is frozen at commit 88f8cf5.
@@ -31,8 +31,8 @@ Figures are from the commit that last changed this file and the runs named; run 
 | utilization, base | 51% | 50.97% of the frozen netlist; 59.62% of the cells on the final database (the project's check) | place-3, route-10 |
 | utilization, reduced | 55% | 54.87% with a 7.56 um strip (computed, not placed) | floorplan of RTL 88f8cf5 |
 | SLVT share | <= 35% of cells | 10.6% of standard cells, 9.4% of logic cells (the project's check, final database) | route-10 |
-| clock insertion and skew at SS | <= 300 ps, <= 40 ps | route-10's final database, extracted: registers 312.8 to 375.5 ps (mean 335.3), skew 94.5 ps over all sinks with the register files about 40 ps early (FF 81.1 ps); on placement wires 312.4 to 346.6 ps, skew 63.4 ps. Route-11's tree on placement wires: 257.8 to 287.7 ps (mean 269.6), skew 30.0 ps at SS and 30.1 ps at FF over all sinks, not yet routed (the project's clock check, derates removed) | route-10, route-11 |
-| signal layers | M1 to M7, supplies M8 and M9 | signals M2 to M7, clock nets M4 to M7; global-route overflow 0 after the clock tree; detailed routing ended with no violation after 32 iterations; sign-off's routing check finds one M3 corner spacing | route-10 |
+| clock insertion and skew at SS | <= 300 ps, <= 40 ps | route-12's routed database, extracted: registers 251.5 to 294.5 ps (mean 267.4), skew 43.0 ps over all sinks at SS, 36.6 ps at FF, register files on the registers' mean (the project's clock check, derates removed). Route-10's, extracted: 312.8 to 375.5 ps, skew 94.5 ps | route-12, route-10 |
+| signal layers | M1 to M7, supplies M8 and M9 | signals M2 to M7, clock nets M4 to M7; global-route overflow 0 after the clock tree; detailed routing ended with no violation after 15 iterations, and sign-off's routing and DRC checks find no judged miss (route-12, `--only`); route-10's run found one M3 corner spacing and M6.W.3 | route-12, route-10 |
 | horizontal use at band cuts | < 80% per layer | M2 44.0%, M4 58.1%, M6 49.7% | route-6 |
 | static IR drop | <= 2.5% per rail | VDD 2.10% (14.7 mV), VSS 1.76% (12.3 mV) (sign-off) | route-10 |
 | coverage | 90% of lines and branches | 100%, 100% | `make mutants` at 88f8cf5 |
@@ -67,7 +67,7 @@ Figures are from the commit that last changed this file and the runs named; run 
 - Mutant survivors: two. Number 8 inverts a clock gate's test enable on one data lane of the DRS port, which changes `s2m_drs_data` only while `s2m_drs_valid` is low, and the interface specification gives no rule for the data while valid is low. Number 14 inverts bit 0 of the `SLOT_FREE` written by the `default` arm of snoop slot 5's state in `rtl/trk_snoop.sv`. It is equivalent: that arm is taken only for codes 6 and 7, the reset writes `SLOT_FREE` at every reset edge ahead of the case, and every arm writes one of the six codes, so the state never holds 6 or 7 after a reset. The mutant check's proof does not finish on the whole design, so it stays listed. Number 100, which took the reset out of slot 6's write from `SLOT_WAIT_CHANNEL` to `SLOT_WAIT_ENTRY`, is caught by `test=reset_core`, which now resets the core for a single edge in `test_mode` as a write that every snoop slot waits for is allocated.
 - The interface specification leaves some bounds unstated (priority between NDR sources, how often an entry can be passed by other lines, BISnp delay under load, allocation to `mc_req_valid` for a released Req); the bench applies its own stated assumptions there.
 - A floorplan choice is to be kept only when its gain exceeds the spread of three perturbed runs (*Revisiting Inherent Noise Floors for Interconnect Prediction*, sections 3 and 5). A second measure on route-9's flow (control, rename, a dealt-out permutation of the gates' names, and a 1.7 um shift of the metadata macro) moved wirelength and HPWL by under 1%, band use by under 3 points, and setup slack at placement by up to 69 ps. Earlier, two perturbed runs and a control finished at placement (`runs/noise.rst`); the netlist shuffle reached the database unchanged, since OpenROAD orders instances by name, and the rename run was stopped unfinished, so the spread rests on fewer perturbations than the rule asks and on placement only. A repeat on identical input moved 78 instances in legalization, so runs are not exactly repeatable even at one thread count.
-- The misses of route-10's sign-off run, each in `signoff/pending`: hold (-2.1 ps at FF on two endpoints), slew (35 pins at SS, 17 at TT, 31 at FF), clock slew at TT (61 pins, worst 89.7 ps), one M3 corner spacing that the router's own check did not report, and DRC M6.W.3 (8 M6 shapes whose vertical width is an even multiple of the minimum: the clock trunks' 64 nm line ends, changed in d4bb30f). The corner spacing lies between two plain signal nets without the clock rule (net10080, a 57-load net, and net17867) and is left to the ECO. On route-10's final database the project's scan flush, reset simulation, Vt mix and utilization checks pass, the latency check passes on the bench figures of route-10's sign-off run (5 and 4 cycles), and the clock check fails (registers 312.8 to 375.5 ps at SS once extracted, skew 94.5 ps over all sinks; `runs/route-10.rst`).
+- The misses of route-10's sign-off run, each in `signoff/pending`: hold (-2.1 ps at FF on two endpoints), slew (35 pins at SS, 17 at TT, 31 at FF), clock slew at TT (61 pins, worst 89.7 ps), one M3 corner spacing that the router's own check did not report, and DRC M6.W.3 (8 M6 shapes whose vertical width is an even multiple of the minimum: the clock trunks' 64 nm line ends, changed in d4bb30f). The corner spacing lay between two plain signal nets without the clock rule (net10080, a 57-load net, and net17867); it was gone after eco-2's ECO and is absent on route-12, and M6.W.3 is absent on route-12, so both rows are removed. On route-10's final database the project's scan flush, reset simulation, Vt mix and utilization checks pass, the latency check passes on the bench figures of route-10's sign-off run (5 and 4 cycles), and the clock check fails (registers 312.8 to 375.5 ps at SS once extracted, skew 94.5 ps over all sinks; `runs/route-10.rst`).
 - The reduced revision's `[frozen]` table keeps `logic` against the base's final database, and that item compares every flop's scan input, since the scan flop's next state includes `SI` and the table cannot hold `scan_en` at 0. The reduced revision's tree stage therefore takes the base's chain order from the base's tree stage (`chain_order_leaf.txt`) instead of ordering by its own leaves; on route-10's reduced run it reproduced the base's order file exactly, and a list with one flop moved to another chain stopped the stage in a trial. On the reduced pin database the table passed against the base's scan database (0 changes in logic and pin order), and failed with 2 changes once two scan inputs were swapped.
 - The pin comparison between the revisions (`scripts/check_pins.py`, `make check-pins`, failing on a table with one west pin moved by a track in `make case-pins`) passes on the pin-stage databases of both revisions (route-9 and its reduced run) and has not run on final databases, since the reduced revision has none.
 - The RTL check's proof is partial: 7,764 of 47,082 compare points rest on random runs, and 535 registers behind the four listed ones never changed in those runs. A full proof needs the merged registers removed from the RTL, which is frozen, and synthesis without its FSM recoding.
