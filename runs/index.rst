@@ -198,8 +198,8 @@ is an estimate too.
      - -24.2 (fifth), 0 (sixth)
      - +5.0 (fifth), -0.4 (sixth)
      - 0 before and after repair in tries 5 and 6
-     - not run
-     - not measured
+     - fifth try routed: 0 router violations after 15 iterations; sign-off's drc and routing checks (``--only``) find no judged miss
+     - skew 43.0 ps at SS, registers 251.5 to 294.5 ps (project's clock check, extracted)
    * - route-11 base
      - route-10's placement; one BUFx16f under each clock gate, gates copied beyond 50 um, one level out of the tree's top, register files aimed at the registers' target; 3 threads to global route
      - global route after repair (detailed route started twice, ended neither time)
