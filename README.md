@@ -60,7 +60,7 @@ Figures are from the commit that last changed this file and the runs named; run 
 - The ECO stage (`make eco`), now in the chain to the GDS: slew, setup and hold repair on the extracted parasitics, legalization of the new and resized cells only, the wires of every net whose pins changed and of every net split on its own pin at the router's window edges destroyed (`flow/pnr/split_pin_nets.tcl`, cause in `runs/eco-1.rst`), and the detailed route in sessions of their own, which list the nets of any pin that loses its access points (DRT-1231) and start again. On route-10 (run eco-2) it routed clean in one session, and sign-off found setup met, the M3 corner spacing gone and hold broken by its 25 clock-net splits (`runs/eco-2.rst`); the splits are removed, and the stage has not run without them.
 - The west end of the band, beside the metadata macro, was the last place to route clean (128 of 135 violations after the tenth iteration at x = 4 to 8 um, y = 30 to 40 um). At placement its cells cover half of that area, but the hold buffers of the link's input paths (413 BUFx2 in one 10 by 10 um square) bring it to 81%. A placement that capped the density there at 50% by a partial blockage failed legalization (768 cells) and was not analysed further. The router's one remaining violation is an M2 clock wire too close to the notch's obstruction.
 - Setup lost 59 ps between global route and extraction in route-7, mostly in the data path's wire delay. Route-8 and route-10 repaired at global route on wires 1.16 times heavier, the ratio that route-7's extraction measured; route-10 kept setup at every corner after extraction. Hold lost 23 ps on the same step in route-8 and 13 ps in route-10 (+5.1 to -7.6 ps in OpenROAD, -2.1 ps in sign-off), on a scan input fed from an input port.
-- The plan puts clock wires on M5 to M7 with double width and spacing. The flow keeps the rule on the trunks above the clock gates only (102 nets on route-11's tree) and lets clock nets use M4 to M7, for the reasons in the specification (section Clock tree). Since d4bb30f the rule keeps the minimum width on every layer, because double width on M6 broke the deck's M6.W.3 at every line end in route-10 and the technology LEF allows no width between one and five times the minimum on M6 and M7; global route of route-12 had no overflow with it, and no detailed route has run with it yet.
+- The plan puts clock wires on M5 to M7 with double width and spacing. The flow keeps the rule on the trunks above the clock gates only (102 nets on route-11's tree) and lets clock nets use M4 to M7, for the reasons in the specification (section Clock tree). Since d4bb30f the rule keeps the minimum width on every layer, because double width on M6 broke the deck's M6.W.3 at every line end in route-10 and the technology LEF allows no width between one and five times the minimum on M6 and M7; route-12 routed with it to 0 router violations, and sign-off's DRC check no longer finds M6.W.3.
 - Clock tree trials on route-9's placement (`runs/tree-1.rst`, `runs/tree-2.rst`): SLVT tree buffers with ICGx2 gates moved every arrival about 45 ps earlier and went into route-10. One BUFx16f under each gate, gates also copied beyond 50 um of span, the builder clocking the gates from a tree of its own and one level out of the top took the registers' mean from 344.6 to 269.5 ps on placement wires, for about 450 more hold cells; it is in route-11. The hold buffers on input ports come from the 5% derates on the two clock paths of each input, its reference register's and its port register's, which share no credit; with the HB delay cells allowed they fell from 4,107 in route-9 to 1,185 in route-10 and 1,107 in route-11.
 - Route-10's tree misses the project's clock check on placement wires (mean 328.0 ps at SS, skew 63.4 ps over all sinks, with the register files 36 ps early). Route-11's tree passes it on placement wires (mean 269.6 ps, skew 30.0 ps at SS and 30.1 ps at FF), with the register files now aimed at the registers' target as the plan has them; it has not been measured on a routed database. Port-register skew against the 30 ps that the port budgets allow has not been measured since the RwD gate was split.
 - The reduced revision: at the placer's target density of 0.60 it missed setup by 317.1 ps at placement, and at 0.68 it places. With route-10's flow and the base's chain order it placed at +35.4 ps, its tree and repair ended at +13.7 ps and +10.0 ps with 2,849 hold cells and its shift-mode repair at +10.9 ps (the base's chain order leaves 7,843 hops between its leaves, and the scan-input pass added 1,062 buffers), but its global route after the tree went through four sets of 30 rounds in an hour, dropping the clock rule from three nets (``GRT-0273``), and was stopped without a figure; run again in route-12 with the clock rule at minimum width, it ended after 54 minutes with 101 overflow, all but 8 gcells over and beside the metadata macro (`runs/route-12.rst`). Route-7's reduced route overflowed by 4,804 within 20 um of the west edge and below y = 60 um. The floorplan of the west end of the band needs more room in both revisions.
