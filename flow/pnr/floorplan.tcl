@@ -73,11 +73,26 @@ set core_width [expr {$west_strip + $width(fakeregfile_128x64) + $macro_pitch - 
 set core_width [snap_up $core_width $site_width]
 set die_width [expr {$core_width + 2 * $margin}]
 
+# fixed outline
+# Since the netlist froze, the outline is the block's contract with the chip: the
+# die, the notch and the strip are the values below. The derivation that set them
+# from the synthesized netlist (the specification's Floorplan section) follows and
+# is only printed beside them, so that no later synthesis can move them. The die
+# width follows from the macro rows alone and must agree with the fixed value.
+set strip 7.56
+set die_height 184.95
+set notch_width 71.766
+set notch_height 95.85
+if {abs($die_width - 185.922) > 1e-6} {
+  error [format "macro rows give a die width of %.3f um, the fixed outline 185.922 um" $die_width]
+}
+set core_height [expr {$die_height - 2 * $margin}]
+
 # strip ceded by the reduced revision
 # s takes the same netlist from 51% to 55% of the placeable area, rounded to two
 # rows so that the reduced rows and rails keep the base's pattern.
 set strip_exact [expr {$cell_area * (1.0 / 0.51 - 1.0 / 0.55) / $core_width}]
-set strip [snap_near $strip_exact [expr {2 * $row_height}]]
+set strip_derived [snap_near $strip_exact [expr {2 * $row_height}]]
 
 # macro rows above the strip line
 set write_row_y [snap_up [expr {$strip + $margin + $halo}] $track]
@@ -89,12 +104,16 @@ set read_row_top [expr {$read_row_y + $height(fakeregfile_64x64)}]
 # a fifth of the bounding box, and the height follows from 51% utilization.
 set cam_rows 16.2
 set band [expr {$margin + [snap_up [expr {$read_row_top + $halo + $cam_rows - $margin}] $row_height]}]
+if {abs($die_height - $notch_height - $band) > 1e-6} {
+  error [format "macro and CAM rows need a band of %.3f um, the fixed notch leaves %.3f um" \
+    $band [expr {$die_height - $notch_height}]]
+}
 set notch_fraction 0.20
 set height_exact [expr {($cell_area / 0.51 + $halo_area + 2 * $margin * $core_width) / ($core_width - $notch_fraction * $die_width)}]
-set core_height [snap_up [expr {$height_exact - 2 * $margin}] $row_height]
-set die_height [expr {$core_height + 2 * $margin}]
-set notch_height [expr {$die_height - $band}]
-set notch_width [snap_near [expr {$notch_fraction * $die_width * $die_height / $notch_height}] $site_width]
+set die_height_derived [expr {[snap_up [expr {$height_exact - 2 * $margin}] $row_height] + 2 * $margin}]
+set notch_width_derived [snap_near [expr {$notch_fraction * $die_width * $die_height_derived / ($die_height_derived - $band)}] $site_width]
+puts [format "derived from this netlist: strip %.3f um, die height %.3f um, notch width %.3f um" \
+  $strip_derived $die_height_derived $notch_width_derived]
 set notch_x [expr {$die_width - $notch_width}]
 
 set die_y 0.0

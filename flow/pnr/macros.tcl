@@ -52,8 +52,13 @@ proc place_fixed {inst x y} {
 # Every macro stands upright with its pins on the west edge. The metadata SRAM faces
 # the DRS output registers along the west edge, and each data macro faces the
 # channel that its western neighbour in the same row leaves free.
+# A revision's floorplan ECO may stand the metadata SRAM elsewhere by setting
+# metadata_place to its lower-left corner; the rows keep their places either way.
 set metadata_x [snap_up [expr {$margin + $west_strip}] $track]
-place_fixed [lindex $metadata_macros 0] $metadata_x $write_row_y
+if {![info exists metadata_place]} {
+  set metadata_place [list $metadata_x $write_row_y]
+}
+place_fixed [lindex $metadata_macros 0] {*}$metadata_place
 
 # write row, byte enables first
 set byte_enable_x [expr {$metadata_x + $macro_pitch}]
