@@ -9,9 +9,15 @@ import sys
 ATTRIBUTE = re.compile(r"^\s*\(\*.*\*\)\s*$")
 DECLARATION = re.compile(r"^\s*(input|output|inout|wire)\b[^;]*;\s*$")
 DECLARED_NAME = re.compile(r"(\\\S+|[A-Za-z_][\w$]*)\s*;\s*$")
-INSTANCE_START = re.compile(r"^(\s*)([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s+\($")
-INSTANCE_END = re.compile(r"^\s*\);\s*$")
+# A cell starts with its master and name and an opening parenthesis, after which
+# synthesis breaks the line and OpenROAD's writer puts the first connection; either
+# way the cell ends on the first line that ends with ");".
+INSTANCE_START = re.compile(r"^(\s*)([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s+\(")
+INSTANCE_END = re.compile(r"\);\s*$")
 PLAIN_NAME = re.compile(r"^[A-Za-z_][\w$]*$")
+# Plain names that the flow finds by name: the scan stage's chain-end buffers, which
+# the tree stage looks up to order the chains.
+KEPT_NAME = re.compile(r"^scan_out_driver_\d+$")
 
 
 class NetlistError(Exception):
@@ -70,7 +76,7 @@ def parse(lines):
         start = INSTANCE_START.match(line)
         if start:
             end = index
-            while not INSTANCE_END.match(lines[end]):
+            while not INSTANCE_END.search(lines[end]):
                 end += 1
                 if end == len(lines) or re.match(r"^\s*(endmodule|\(\*)", lines[end]):
                     raise NetlistError(f"line {number}: cell {start.group(3)} never closes")
@@ -113,7 +119,7 @@ def main():
     if args.prefix:
         names = {instance["name"] for instance in instances}
         for instance in instances:
-            if PLAIN_NAME.match(instance["name"]):
+            if PLAIN_NAME.match(instance["name"]) and not KEPT_NAME.match(instance["name"]):
                 new_name = args.prefix + instance["name"]
                 if new_name in names:
                     print(f"{args.netlist}: {new_name} exists already", file=sys.stderr)
@@ -125,7 +131,8 @@ def main():
     # OpenROAD orders instances by name, so a new file order alone never reaches the
     # database; dealing the names out again does.
     if args.permute:
-        plain = [instance for instance in instances if PLAIN_NAME.match(instance["name"])]
+        plain = [instance for instance in instances
+                 if PLAIN_NAME.match(instance["name"]) and not KEPT_NAME.match(instance["name"])]
         dealt = [instance["name"] for instance in plain]
         random.Random(args.seed).shuffle(dealt)
         for instance, new_name in zip(plain, dealt):

@@ -22,24 +22,6 @@ set file [open $report w]
 puts $file [format "routed, extracted: setup %.1f ps, hold %.1f ps" $setup $hold]
 close $file
 
-# Hold keeps 3 ps against the difference between this extraction and sign-off's.
-# Setup is repaired only where it is negative. Clock nets are not split here: in
-# eco-2 the 25 splits for sinks over 58 ps at SS each hung a copy of a leaf buffer
-# up to 40 um away on its parent net, whose wires were then routed again, and three
-# whole gated subtrees came out 150 to 270 ps late at SS (one parent net read 70.8 fF
-# of wire and 734 ps of slew at a load once routed). Clock slew is the tree's work.
-set clock_slew 0.0
-foreach pin [all_registers -clock_pins] {
-  set clock_slew [expr {max($clock_slew, [get_property $pin slew_max])}]
-}
-puts [format "worst clock slew at a register: %.1f ps" $clock_slew]
-if {$setup >= 0 && $hold >= 3} {
-  puts "no ECO needed"
-  write_db $out/5_3_eco_grt.odb
-  puts "route eco: [expr {[clock seconds] - $start}] s"
-  exit
-}
-
 # cells and connections as routed
 proc net_pins {net} {
   set pins {}
@@ -59,10 +41,45 @@ foreach net [$block getNets] {
   }
 }
 
+# Clock skew at the leaves, as the project's clock check measures it (clock_skew.tcl)
+source $::env(FLOW_DIR)/clock_skew.tcl
+set skew [arrival_skew [clock_arrivals [clock_sinks clk] clk ss] 1.05]
+puts [format "clock skew of clk at SS: %.1f ps" $skew]
+
+# Hold keeps 3 ps against the difference between this extraction and sign-off's.
+# Setup is repaired only where it is negative. Clock nets are not split here: in
+# eco-2 the 25 splits for sinks over 58 ps at SS each hung a copy of a leaf buffer
+# up to 40 um away on its parent net, whose wires were then routed again, and three
+# whole gated subtrees came out 150 to 270 ps late at SS (one parent net read 70.8 fF
+# of wire and 734 ps of slew at a load once routed). Clock slew is the tree's work.
+set clock_slew 0.0
+foreach pin [all_registers -clock_pins] {
+  set clock_slew [expr {max($clock_slew, [get_property $pin slew_max])}]
+}
+puts [format "worst clock slew at a register: %.1f ps" $clock_slew]
+if {$skew <= 38.0 && $setup >= 0 && $hold >= 3} {
+  puts "no ECO needed"
+  write_db $out/5_3_eco_grt.odb
+  puts "route eco: [expr {[clock seconds] - $start}] s"
+  exit
+}
+
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M3 0.20
 set_global_routing_layer_adjustment M4-M7 0.10
 global_route -start_incremental
+
+# The clock cells of the skew's tails change first (clock_skew.tcl). Route-12's
+# routed tree read 43.0 ps at SS against the check's 40 ps, its latest sinks 27 ps
+# after the mean and its earliest 16 ps before it. The target keeps 2 ps for the
+# nets of cells whose drive changes, which are routed again below; a change of
+# threshold voltage keeps the cell's wires.
+set skew_cells [balance_clock_skew clk ss ff 1.05 38.0 55.0 4 $report]
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+set file [open $report a]
+puts $file [format "after %d clock cell changes: setup %.1f ps, hold %.1f ps" [dict size $skew_cells] $setup $hold]
+close $file
 
 repair_design
 
@@ -76,13 +93,29 @@ if {[catch {repair_hold 3 1} message]} {
   puts "hold repair stopped: $message"
 }
 
+# A change of threshold voltage alone keeps the cell's footprint and pins: the
+# libraries of one cell differ only in their implant layers. Such a cell is kept
+# as it was, in place and with its wires.
+proc same_footprint {old new} {
+  regsub {_ASAP7_75t_(SL|L|R)$} $old {} old_base
+  regsub {_ASAP7_75t_(SL|L|R)$} $new {} new_base
+  return [expr {$old_base == $new_base}]
+}
+proc kept_as_routed {inst} {
+  global before
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    return 0
+  }
+  lassign [dict get $before $name] master location
+  return [expr {[same_footprint $master [[$inst getMaster] getName]] && $location == [$inst getLocation]}]
+}
+
 # Cells that the repair left alone stay where they are while the new and resized
 # ones are legalized.
 set locked {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] == [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] == "PLACED"} {
+  if {[kept_as_routed $inst] && [$inst getPlacementStatus] == "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -102,8 +135,7 @@ global_connect
 set changed 0
 set rerouted 0
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] == [list [[$inst getMaster] getName] [$inst getLocation]]} {
+  if {[kept_as_routed $inst]} {
     continue
   }
   incr changed
