@@ -99,13 +99,13 @@ proc cell_loads {cell} {
   return $loads
 }
 
-# worst slew at SS over the pins that a cell drives, in ps
+# worst slew over the pins that a cell drives, in ps (the property is in ps)
 proc driven_slew {cell} {
   set worst 0.0
   foreach load [cell_loads $cell] {
     set worst [expr {max($worst, [get_property $load slew_max])}]
   }
-  return [expr {$worst * 1e12}]
+  return $worst
 }
 
 proc master_parts {master} {
@@ -119,8 +119,9 @@ proc usable_master {name} {
   return [expr {[[ord::get_db] findMaster $name] != "NULL" && [llength [get_lib_cells -quiet */$name]] > 0}]
 }
 
-# the master that makes a clock cell faster, or "" if none
-proc faster_master {master} {
+# the master that makes a clock cell faster, or "" if none; with vt_only, only a
+# change of threshold voltage with the same footprint
+proc faster_master {master {vt_only 0}} {
   set parts [master_parts $master]
   if {$parts == ""} {
     return ""
@@ -128,6 +129,9 @@ proc faster_master {master} {
   lassign $parts family drive suffix vt
   if {$vt != "SL" && [usable_master ${family}x${drive}${suffix}_ASAP7_75t_SL]} {
     return ${family}x${drive}${suffix}_ASAP7_75t_SL
+  }
+  if {$vt_only} {
+    return ""
   }
   set best ""
   set best_drive 0
@@ -234,7 +238,7 @@ proc clock_input {cell} {
   return ""
 }
 
-proc balance_clock_skew {clock_name corner_name guard_corner derate target_ps slew_ceiling_ps rounds report} {
+proc balance_clock_skew {clock_name corner_name guard_corner derate target_ps slew_ceiling_ps rounds report {vt_only 0}} {
   set sinks [clock_sinks $clock_name]
   set sink_names [dict create]
   foreach pin $sinks {
@@ -305,7 +309,7 @@ proc balance_clock_skew {clock_name corner_name guard_corner derate target_ps sl
           set master [get_property $cell ref_name]
           set scope $cell
           if {$side == "late"} {
-            set new [faster_master $master]
+            set new [faster_master $master $vt_only]
             set input [clock_input $cell]
             if {$input != "" && [net_driver $input] != ""} {
               set scope [net_driver $input]
@@ -381,4 +385,50 @@ proc balance_clock_skew {clock_name corner_name guard_corner derate target_ps sl
     [arrival_skew [clock_arrivals $sinks $clock_name $guard_corner] $derate]]
   close $file
   return $changed
+}
+
+# Registers far out on their leaf
+# A leaf buffer that drives a register across a long wire gives that register's
+# clock pin a slow edge and a late arrival: route-13's first ECO left
+# u_resp.g_store[39].response[6] 15.5 um west and 12.2 um south of its leaf buffer,
+# with 20.9 ps of wire, 67.7 ps of slew at SS and 66.1 ps at TT (sign-off's limit
+# 60 ps), and 4.3 ps after every other sink. Each register whose clock pin's slew
+# at SS is above slew_limit is moved onto its leaf buffer's place, from where the
+# ECO's legalization puts it on the nearest free site; its nets, the leaf net
+# among them, are routed again by the ECO.
+proc pull_far_sinks {clock_name slew_limit_ps report} {
+  set block [ord::get_db_block]
+  set file [open $report a]
+  set moved 0
+  sta::worst_slack_cmd max
+  foreach pin [clock_sinks $clock_name] {
+    set slew [get_property $pin slew_max]
+    if {$slew <= $slew_limit_ps} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[regexp {^fakeregfile_} [get_property $cell ref_name]]} {
+      continue
+    }
+    set leaf [net_driver $pin]
+    if {$leaf == ""} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    set leaf_inst [sta::sta_to_db_inst $leaf]
+    if {[$inst getPlacementStatus] ni {PLACED LOCKED}} {
+      continue
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [$inst getLocation] x y
+    lassign [$leaf_inst getLocation] leaf_x leaf_y
+    $inst setLocation $leaf_x $leaf_y
+    incr moved
+    puts $file [format "  register %s: clock slew %.1f ps at SS, moved from (%.3f, %.3f) to its leaf %s at (%.3f, %.3f) um" \
+      [get_full_name $cell] $slew [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [get_full_name $leaf] \
+      [expr {double($leaf_x) / $dbu}] [expr {double($leaf_y) / $dbu}]]
+  }
+  puts $file "registers moved to their leaf buffers: $moved"
+  close $file
+  return $moved
 }

@@ -46,7 +46,9 @@ source $::env(FLOW_DIR)/clock_skew.tcl
 set skew [arrival_skew [clock_arrivals [clock_sinks clk] clk ss] 1.05]
 puts [format "clock skew of clk at SS: %.1f ps" $skew]
 
-# Hold keeps 3 ps against the difference between this extraction and sign-off's.
+# Hold keeps 8 ps against the difference between this session's timing and
+# sign-off's: route-13's ECO left +3.7 ps here and sign-off read -1.1 ps at FF on
+# four input-port paths (m2s_rwd_be[60] to its west input register).
 # Setup is repaired only where it is negative. Clock nets are not split here: in
 # eco-2 the 25 splits for sinks over 58 ps at SS each hung a copy of a leaf buffer
 # up to 40 um away on its parent net, whose wires were then routed again, and three
@@ -57,7 +59,7 @@ foreach pin [all_registers -clock_pins] {
   set clock_slew [expr {max($clock_slew, [get_property $pin slew_max])}]
 }
 puts [format "worst clock slew at a register: %.1f ps" $clock_slew]
-if {$skew <= 38.0 && $setup >= 0 && $hold >= 3} {
+if {$skew <= 38.0 && $clock_slew <= 58.0 && $setup >= 0 && $hold >= 8} {
   puts "no ECO needed"
   write_db $out/5_3_eco_grt.odb
   puts "route eco: [expr {[clock seconds] - $start}] s"
@@ -69,16 +71,21 @@ set_global_routing_layer_adjustment M2-M3 0.20
 set_global_routing_layer_adjustment M4-M7 0.10
 global_route -start_incremental
 
-# The clock cells of the skew's tails change first (clock_skew.tcl). Route-12's
-# routed tree read 43.0 ps at SS against the check's 40 ps, its latest sinks 27 ps
-# after the mean and its earliest 16 ps before it. The target keeps 2 ps for the
-# nets of cells whose drive changes, which are routed again below; a change of
-# threshold voltage keeps the cell's wires.
-set skew_cells [balance_clock_skew clk ss ff 1.05 38.0 55.0 4 $report]
+# The clock cells of the skew's tails change first (clock_skew.tcl), by threshold
+# voltage only, so that every clock wire stays as routed and the skew measured here
+# is the skew after the ECO. Route-12's routed tree read 43.0 ps at SS against the
+# check's 40 ps. In route-13 the step also took larger clock gates, whose nets were
+# routed again: it read 39.2 ps here, and the final database 43.8 ps, with the one
+# sink under such a gate 4.3 ps later than any other.
+set skew_cells [balance_clock_skew clk ss ff 1.05 38.0 55.0 4 $report 1]
+# Registers far out on their leaf come to it (clock_skew.tcl). Sign-off's limit on
+# a clock pin's slew is 60 ps at TT; route-13 read 66.1 ps at TT where SS read
+# 67.7 ps, so SS is held to 58 ps here.
+set pulled [pull_far_sinks clk 58.0 $report]
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 set file [open $report a]
-puts $file [format "after %d clock cell changes: setup %.1f ps, hold %.1f ps" [dict size $skew_cells] $setup $hold]
+puts $file [format "after %d clock cell changes and %d registers moved: setup %.1f ps, hold %.1f ps" [dict size $skew_cells] $pulled $setup $hold]
 close $file
 
 repair_design
@@ -89,7 +96,7 @@ repair_design
 if {$setup < 0} {
   repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 }
-if {[catch {repair_hold 3 1} message]} {
+if {[catch {repair_hold 8 1} message]} {
   puts "hold repair stopped: $message"
 }
 
