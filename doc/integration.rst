@@ -90,17 +90,17 @@ The outline is a rectangle with its northeast corner notched out for the
 coherence directory. The notch is a hard placement and routing blockage on
 every layer and holds no part of the block's power grid. Vertices are in
 micrometres in the base's coordinate frame, counterclockwise from the
-southwest corner. The figures are sized from the synthesized netlist and move
-only if its cell area moves, and the LEF of each revision is the reference.
-The notch is 72.630 x 93.420 um, a fifth of the bounding box.
+southwest corner. The die, notch and strip are fixed values of the floorplan
+stage, and the LEF of each revision is the reference. The notch is
+71.766 x 95.850 um, a fifth of the bounding box.
 
 ===========  ===============================================================
 revision     outline
 ===========  ===============================================================
-base         (0, 0), (185.922, 0), (185.922, 89.100), (113.292, 89.100),
-             (113.292, 182.520), (0, 182.520)
+base         (0, 0), (185.922, 0), (185.922, 89.100), (114.156, 89.100),
+             (114.156, 184.950), (0, 184.950)
 reduced      (0, 7.560), (185.922, 7.560), (185.922, 89.100),
-             (113.292, 89.100), (113.292, 182.520), (0, 182.520)
+             (114.156, 89.100), (114.156, 184.950), (0, 184.950)
 ===========  ===============================================================
 
 The reduced revision keeps the base's coordinate frame, so its lower edge
@@ -194,8 +194,9 @@ Measured on the final databases:
 ==========  ====================  ====================  ==============================
 revision    SLVT share            static drop           run
 ==========  ====================  ====================  ==============================
-base        10.6% of standard     VDD 2.10% (14.7 mV),  route-10, not signed off
-            cells, 9.4% of logic  VSS 1.76% (12.3 mV)
+base        10.9% of standard     VDD 1.83% (12.8 mV),  route-13, SIGNOFF PASS
+            cells, 10.5% of       VSS 1.68% (11.8 mV)
+            logic cells
 reduced     not measured          not measured          no routed database yet
 ==========  ====================  ====================  ==============================
 

@@ -573,6 +573,14 @@ reduced rows keep their nets. The notch is 20.0% of the box, and its
 northeast corner and every west, east and notch pin keep their base
 coordinates.
 
+Since the netlist froze, the outline is the block's contract with the chip,
+and the floorplan stage holds the die (185.922 x 184.950 um), the notch
+(71.766 x 95.850 um) and the strip (7.56 um) as fixed values. It still
+computes the derivation above from the netlist it reads and prints it beside
+them, and it stops if the macro rows no longer give the fixed width or the
+band rows no longer fit under the fixed notch; a later synthesis cannot move
+the outline.
+
 Placement regions
 ~~~~~~~~~~~~~~~~~
 

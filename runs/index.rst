@@ -191,6 +191,24 @@ is an estimate too.
      - not run
      - 38 nets: 0 router violations after 6 iterations (3,772 s); 3 nets: DRT-1231 in iteration 1
      - not measured
+   * - route-13 base
+     - RTL 88f8cf5 from synthesis in one chain, empty build folder, flow of fb06053 and 8adf6a9 (outline as fixed values, ECO skew step); 12 threads
+     - GDS and the whole sign-off run after the first ECO try; ECO tries 2 (stopped) and 3 (Vt-only skew step, 8 ps hold margin, far registers pulled to their leaves), GDS and the whole sign-off run
+     - +5.0 at global route; -16.4 routed, extracted; +9.1 (try 1) and +8.0 (try 3) in OpenROAD; sign-off (try 3): +8.0, met at SS, TT and FF; SIGNOFF PASS
+     - 0
+     - try 1: -1.1 at FF in sign-off (4 endpoints); try 3: +3.8 in OpenROAD, +3.8 at FF in sign-off
+     - 0 after the tree and after repair
+     - 0 router violations after 17 iterations (67 min); ECO routes clean in 5 and 9 iterations; sign-off drc and routing pass
+     - skew 43.8 ps (try 1), 36.8 ps (try 3) at SS; utilization 61.03% (project's bar 60%)
+   * - route-13 reduced
+     - base's frozen scan netlist; metadata macro one strip higher; controls plus three perturbed copies (permute, rename, 1.728 um shift); 2 to 3 threads
+     - global route after the tree, stopped in each run
+     - +40.3 control, +45.5 shift, -193.5 permute, -227.4 rename (placement, ideal clocks)
+     - 0 (control), -38,198 (permute), -42,778 (rename)
+     - not measured
+     - 1,100 after 5 rounds in a separate run for the map (control); none of the four stage runs ended
+     - not run
+     - not measured
    * - route-12 base
      - route-11's shift-stage database; clock rule at minimum width with double spacing on M5 to M7, set at global route; slew repair changed three times (80 um wire cut; 30% margin with a 32-load limit; 30% margin alone); new cells moved into the rows, a full route for a stopped increment, setup repaired after it (tries 5 and 6); 3 to 8 threads
      - global route with repair in six tries; detailed route from the fifth (see the record)

@@ -161,3 +161,22 @@ and HPWL and under 3 points of band use, and the setup slack at placement
 moves by up to 69 ps under a rename alone, so a placement slack is not a
 figure to judge a floorplan on. Overflow stayed at 0 in every run. Nothing
 after placement was perturbed.
+
+Third measure, reduced revision after the tree (route-13, stopped)
+-------------------------------------------------------------------
+
+The reduced revision with its metadata macro raised by one strip was run
+from the base's frozen scan netlist through the tree to the global-route
+stage, as a control and three perturbed copies (gate names dealt out again,
+gate names with a prefix, the macro 1.728 um further east), each at 2 or 3
+threads beside the base's run. The netlist script first failed on
+OpenROAD's netlist format and then renamed the scan stage's chain-end
+buffers, which the tree stage looks up by name; both are fixed in
+``perturb_netlist.py``, and the permute and rename runs were started again.
+At placement the control read +40.3 ps and the shift +45.5 ps, while the
+permute and rename runs read -193.5 and -227.4 ps on the ingress-to-table
+paths. None of the four global routes after the tree ended: each went
+through rounds of 30 and dropped the clock rule net by net (GRT-0273), and
+all were stopped after 43 to 174 rounds (``route-13.rst``). So this measure
+gives a spread at placement only, and no global-route figure of the reduced
+revision.
