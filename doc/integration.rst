@@ -301,7 +301,11 @@ Liberty abstract (``check_liberty.py``)
    leaves out the resistance of the wire between the driver and the pin, so
    it reads fast by a few ps, more at higher loads. The bad input is a copy
    of the abstract with the setup arc of ``mc_req_ready`` moved by 20 ps.
-   ``make check-liberty`` runs the check after the views.
+   ``make check-liberty`` runs the check after the views. On the base's
+   routed database of run route-13 it compared 488 values of 374 arcs:
+   setup and hold within 0.001 ps, clock-to-output at most 2.3 ps fast
+   (``s2m_drs_data[0]`` at 23 fF); it passes. The reduced revision has no
+   views yet.
 
 Latencies (``check_latency.py``)
    The testbench's latency figures (``mc_latency_max`` and

@@ -179,3 +179,17 @@ missed setup at placement by about 200 ps where the control met it, a spread
 at placement far above the second measure's 69 ps on the base; none of the
 four reached a global-route figure, so no spread at global route was
 measured.
+
+Views of the routed base
+------------------------
+
+``make views check-liberty`` on the same final database, after the sign-off
+run, in the same build folder at 4 threads (``route-13/views.txt``): GDS, LEF,
+netlist, SPEF and Liberty at SS, TT and FF, the SDC of both modes and the pin
+order file (2,741 signal pins: west 1,392, south 117, east 1,155, notch 64 and
+13, the counts of the placed database). The Liberty check compared 488 values
+of 374 arcs from 65 inputs and 57 outputs of the abstract at SS with flat
+timing of the database: setup and hold agree within 0.001 ps (tolerance
+1 ps), and clock-to-output reads at most 2.3 ps fast (``s2m_drs_data[0]`` at
+23 fF; tolerance 10 ps); it passes. The views are build outputs and are not
+committed.

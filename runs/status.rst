@@ -23,14 +23,17 @@ Closed in route-13 (``route-13.rst``):
   the derivation printed beside them and described in the specification.
 - Pending rows: hold, slew, clock slew and the clock check removed; one row
   added for the utilization of the routed database.
+- The base's views on the routed database and the Liberty check on them
+  (passes: setup and hold within 0.001 ps, clock-to-output at most 2.3 ps
+  fast).
 
 Open after route-13:
 
 - The reduced revision's global route after the tree, at the west end of the
   band; raising the metadata macro by a strip did not clear it.
 - Utilization of the routed base, 61.03% against the project's bar of 60%.
-- Views and the Liberty check on the routed base; ``make signoff`` from a
-  clean checkout; the pin comparison of final databases; release 1.0.
+- ``make signoff`` from a clean checkout; the pin comparison of final
+  databases; the reduced revision's views; release 1.0.
 - The tool-noise spread at global route after the tree.
 
 The sections below are the lists as they stood after route-12.

@@ -29,6 +29,7 @@ Figures come from the runs named; route-13 ran the stage scripts of commit 24e3a
 | clock slew at TT | <= 60 ps | met on every clock pin in both modes (sign-off's clocks check) | not routed | route-13 |
 | signal layers | M1 to M7, supplies M8 and M9 | signals M2 to M7, clock nets M4 to M7; global-route overflow 0 after the tree; detailed route and the ECO's route end with no violation; sign-off's drc and routing checks pass | global route after the tree does not converge (about 1,100 overflow at the west end) | route-13 |
 | horizontal use at band cuts | < 80% per layer | M2 44.0%, M4 58.1%, M6 49.7% (placement, not measured since) | not measured | route-6 |
+| Liberty abstract against flat timing | stated tolerance | setup and hold within 0.001 ps (1 ps allowed), clock-to-output at most 2.3 ps fast (10 ps allowed), 488 values at SS (`make check-liberty`) | not built | route-13 |
 | static IR drop | <= 2.5% per rail | VDD 1.83% (12.8 mV), VSS 1.68% (11.8 mV) (sign-off) | not routed | route-13 |
 | coverage | 90% of lines and branches | 100%, 100% | same RTL | `make mutants` at 88f8cf5 |
 | mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30), 100% (20 of 20) | same RTL | `make mutants` at a328c35 |
@@ -37,7 +38,6 @@ Figures come from the runs named; route-13 ran the stage scripts of commit 24e3a
 
 - **Reduced revision.** Its global route after the tree does not converge: with the metadata macro raised by a strip, a route for its map left 1,100 overflow, three quarters of it west-east and 1,053 of it within 40 um of the west edge and below y = 60 um, on the link's data buses (`runs/route-13.rst`). The next step is the span of the link's data pins against the band, which moves west pins and so means signing the base off again. Its sign-off, the pin comparison of final databases, its views and release 1.0 wait on it.
 - **Utilization of the routed base** is 61.03% against the project's own bar of 60% (`signoff/pending`).
-- **Hand-off views** of the routed base and the Liberty check on them have not run on the routed database as of this commit; earlier they ran on placed databases only.
 - The tool-noise spread at global route after the tree is not measured for either revision (`runs/noise.rst`); the RTL check's proof is partial (7,867 of 47,172 compare points rest on random cycles); mutant survivor 8 stays listed (`runs/status.rst`).
 
 Closed and open work item by item, with the history of each figure, is in `runs/status.rst`; the design is in `doc/spec.rst`, the ports and rules in `doc/interface.rst`, hand-off notes in `doc/integration.rst`, and the review's findings in `doc/design_review.rst`.
