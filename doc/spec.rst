@@ -511,7 +511,7 @@ its netlist (53,956 logic cells, 14,463 registers). A later RTL change
 needs a reason from a report, a review finding or a failing test, and is
 listed with it in the run records. One change has been made since: commit
 c01f6cc gives SnpData its CXL code 1 in the NDR decode of MemRd (laid out
-in run route-14, signed off in run route-15).
+in run route-14, and passing the ``signoff`` command in run route-15).
 
 Floorplan
 ---------
@@ -799,7 +799,8 @@ Verification
 ------------
 
 The ordering rules are model-checked apart from the RTL, and the RTL is
-checked at its ports against a reference model and then signed off.
+checked at its ports against a reference model and then by the ``signoff``
+command.
 
 Protocol models
 ~~~~~~~~~~~~~~~

@@ -7,14 +7,22 @@ figure. The README gives the summary and the targets table.
 After route-15
 --------------
 
+The base revision is not signed off. Its database of run route-15 passes the
+``signoff`` command (SIGNOFF PASS, 28 checks), and of the project's own checks
+on it the rate check (run rate-1, on the RTL) and the utilization bar (60.27%
+against the project's 60%) fail, both listed in ``signoff/pending``; its scan,
+reset, Vt mix, clock tree and latency checks pass, and its views pass ``make
+check-lef`` and ``make check-liberty``. No ``make signoff`` from a clean
+checkout has passed: route-15's database was made with ``make
+signoff-revision VARIANT=base`` from route-14's stages up to extraction. The
+reduced revision is not signed off and has no routed database.
+
 Closed in this round:
 
-- The base is signed off again with the SnpType mend: run route-15 ran the
-  routed database's ECO of commit 600f657 on route-14's detailed route, and
-  the whole ``signoff run`` on its final database ends SIGNOFF PASS. Setup at
-  SS, slew at FF and the clock's insertion, route-14's three misses, pass:
-  the skew step now bounds the window's top at 297 ps, nets with far loads
-  over 304 ps of slew get a buffer for them, and setup is repaired to +8 ps.
+- Route-14's three sign-off misses, setup at SS, slew at FF and the clock's
+  insertion, pass on route-15's database: the skew step now bounds the
+  window's top at 297 ps, nets with far loads over 304 ps of slew get a
+  buffer for them, and setup is repaired to +8 ps.
 - Mutant survivor 14 is the ``default`` arm of snoop slot 5's state, which no
   reachable state takes (see the mutant item below); it stays listed.
 - The base's views rebuilt from route-15's final database pass ``make

@@ -6,7 +6,7 @@
 
 The routed base revision of run route-15: the two staggered rows of data macros above the south strip, the metadata macro at the west end of the band and the notch in the north-east.
 
-**Status.** The base revision is signed off. Run route-15 took route-14's detailed route (RTL of commit c01f6cc, with SnpData's code mended in the NDR decode of MemRd) and ran the routed database's ECO of commit 600f657 on it, then the finish stage, the GDS and the whole `signoff run`, with `make signoff-revision VARIANT=base` in a clone of commit 3b2383b whose build folder held route-14's stages up to extraction: it ends **SIGNOFF PASS** with 28 checks passed (`runs/route-15/signoff.txt`, record `runs/route-15.rst`). Route-14's misses are closed on it: setup at SS +7.5 ps, slew at FF 0.292 ns, clock insertion 263.3 to 298.5 ps at SS. Its views were rebuilt with `make views` and pass `make check-lef` and `make check-liberty`. Of the project's own checks on it, scan, reset, Vt mix, clock tree and latencies pass; utilization (60.27% against the project's bar of 60%) fails and the rate check fails on the RTL (run rate-1), both listed misses. **The reduced revision is not signed off and has no routed database**: its global route after the tree does not converge at the west end of the band.
+**Status.** The base revision is not signed off. Its database of run route-15 passes the `signoff` command (SIGNOFF PASS, 28 checks; `runs/route-15/signoff.txt`, record `runs/route-15.rst`), and of the project's own checks on it the rate check (run rate-1, on the RTL) and the utilization bar (60.27% against the project's 60%) fail, both listed in `signoff/pending`; its scan, reset, Vt mix, clock tree and latency checks pass, and its views pass `make check-lef` and `make check-liberty`. No `make signoff` from a clean checkout has passed: route-15's database was made with `make signoff-revision VARIANT=base` from route-14's stages up to extraction. **The reduced revision is not signed off and has no routed database**: its global route after the tree does not converge at the west end of the band.
 
 ## Targets and results
 
